@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ===========================================================================
+
+=====================================
+Stateful ALU Stage: Design Review
+=====================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation at full load, limits, errors and mode changes,
+and the budgets. Each finding below has its failing case, its severity, the
+fix that the specification carries or the reason for none, and the test or run
+that covers it. Findings 11 and 12 came up while the specification was written
+from the plan, and were reviewed in the same way.
+
+2 Findings
+==========
+
+The findings are listed in the following table.
+
+====  ======================================================  ========  ======================================================  =================================
+No.   Failing case                                            Severity  Fix or reason for none                                  Covered by
+====  ======================================================  ========  ======================================================  =================================
+1     One flow at line rate addresses one bank in every       Serious   Maintenance enters idle read slots and passes the       Bench run ``pinned``
+      slot of its thread. The sweep never ends, a ring                  pipeline like a packet. The sweep reports completion
+      read never completes, and a held handshake blocks                 in ``STATE``. Bank reads fail after 64 cycles and the
+      every later ring access.                                          ring never waits. No per-word clear flag (15% area).
+2     A meter cleared to zero, or idle for more than 2^31     Serious   Signed comparison modulo 2^32. A cleared meter holds    Bench run ``meter``
+      units, reads as far in the future. Every packet is                the latest timestamp. Ageing keeps times within 2^30
+      then red, and red never moves the arrival time.                   units behind the timestamp.
+3     Counters and meters share a row's words under hashing.  Serious   Mode per row and thread. An instruction that does not   Bench run ``modes``
+      ADD adds a count to an arrival time, METER overwrites             fit the mode executes as NOP.
+      two counters.
+4     A core reset alone clears the sweep and configuration   Serious   Core-in-reset flag synchronized into the ring domain.   Bench run ``core_reset``
+      unseen by the ring. A read held over the reset runs               Accesses fail while it is set, with a sticky status
+      after it, and the next frame returns stale data.                  bit. The core takes a request only after seeing it
+                                                                        low once since its reset.
+5     A frame whose header beat arrives while the stop is     Serious   Start-of-frame bits on both ring ports. After either    Bench run ``ring_reset``
+      in reset loses its header, and its address beat is                reset the stop discards beats until a start of frame.
+      taken as a header.
+6     Slot parity not tied to ``in_thread``. After a reset    Serious   Parity taken from ``in_thread`` of accepted requests.   Bench run ``thread``
+      the first request can be thread 1 in an even cycle, or            A rejected request executes as NOP, returns zeros
+      a thread repeats. A read meets a write on the port.               and sets a sticky error bit.
+7     The conservative-update loop has three 32-bit compare  Fatal     ``salu_min4`` uses one compare level, six compares in   Worst loop path in the placed
+      levels in series, about 1,085 ps at SS against 1,000.             parallel and a one-hot select (about 820 ps). If that   run of each level, and in flat
+                                                                        misses, m is registered in each row and max(x, m) is    timing after routing
+                                                                        formed in the next cycle.
+8     About 1,130 top nets cross a slice unrepeated and       Serious   Drivers of the planned long nets are chosen for 75 ps   Cells added, resized and moved
+      2,048 pass-through segments run about 100 um. Sized               in the floorplan. SRAM input hold keeps 10 ps of        in the B0 sign-off of each level
+      for 100 ps, B0 needs over 1,100 changes in the top                margin in A0.
+      against about 570 allowed.
+9     Four SRAMs at 4 mW make about 1.6 W/mm2 over a slice.   Serious   0.5% in the slice and 2.5% in the top. Bumps every      IR drop in the sign-off run of
+      With bumps as points the top alone read 2.7% of drop              50 um per rail as 16 um pads along the M9 straps.       each level
+      against its 2% share.                                             Via stacks to the slices' M5 pins sized for the
+                                                                        current.
+10    About five hold buffers per SRAM input make 4.5% of     Minor     None needed. The limit of 8% holds.                     Hold-buffer area script at both
+      the slice's cell area, and the 10 ps margin adds 1%.                                                                      levels
+11    The rule of finding 6 looks only one cycle back. A      Serious   A request is accepted only when its thread equals the   Bench run ``thread``
+      thread-0 request, two idle cycles and another thread-0            alternating slot owner, or after three idle cycles.
+      request three cycles later put the first one's write              So a request of the thread of an accepted request one
+      and the second one's read on one bank port at edge 7.             or three cycles earlier is never accepted.
+12    After three idle cycles a request may start the other   Serious   A realignment cancels every maintenance operation      Bench run ``thread``
+      parity. A sweep clear issued one or three cycles                  that has not written its bank, and the slice issues it
+      before then writes its bank at the edge at which the              again. Clears and ageing steps can repeat, so the
+      new request reads it.                                             repeat changes no outcome.
+====  ======================================================  ========  ======================================================  =================================
+
+3 Checked and closed
+====================
+
+The review also recomputed the following, and found them to close: the slice
+outline at 54% utilization, the SRAMs across the slice width, the die at about
+1.6 to 1, the pin counts on every edge, the M6 and M7 tracks over the slices,
+the SRAM read cycle, the pass-through stages, the port budgets, the 8-cycle
+latency and the exactly two-cycle pass-through.

@@ -1,0 +1,476 @@
+.. ===========================================================================
+.. spec.rst : specification of the stateful ALU stage
+.. ===========================================================================
+
+=====================================
+Stateful ALU Stage: Specification
+=====================================
+
+1 Design
+========
+
+The stage keeps sketch counters and meters for one match-action stage of a
+switch pipe. A packet from the match unit is hashed in the top, each of eight
+row slices reads and updates one 64-bit word of its own SRAM banks, and the
+eight results return to the match unit eight cycles after the request. The core
+clock ``clk`` runs at 1.0 GHz. The ingress thread (0) and the egress thread (1)
+alternate cycles, so each thread issues at most one packet every two cycles and
+the stage handles 1 Gpps. A packet's state update cannot be pipelined, because
+the next packet of the thread must see it, so every row is a predicated
+read-modify-write unit with a bypass (the reference *Packet Transactions:
+High-Level Programming for Line-Rate Switches*, sections on atoms and the
+pipeline).
+
+The design has two levels. The row slice ``salu_row`` is hardened once and
+placed eight times (``u_row0`` to ``u_row7``). The top ``salu`` holds the shared
+logic around them. The ports, registers and ordering rules are given in the
+*Interface Description*, which is part of this specification.
+
+1.1 Units
+---------
+
+The units of the top are listed in the following table.
+
+===================  ====================  ==================================================
+Unit                 Module                Function
+===================  ====================  ==================================================
+Input stage          ``salu_ingress``      Input registers, slot owner, accept check
+Hash unit            ``salu_hash``         Key mask, four CRC-32s, index select of each row
+Cross-row network    ``salu_min4`` (2)     Minimum of the candidates of rows 0 to 3, 4 to 7
+Result collector     ``salu_collect``      Output registers of results and flags
+Pass-through bus     ``salu_passthru``     Two register stages on the 512-bit bus
+Ring stop            ``salu_ring_stop``    Frame decode and response in ``ring_clk``
+Configuration agent  ``salu_config``       Core side of the ring access, top registers
+===================  ====================  ==================================================
+
+The units of the slice are listed in the following table.
+
+===================  ==================================================================
+Unit                 Function
+===================  ==================================================================
+Request pipeline     Slice input registers, operand select, bank and word address
+Profile table        ``PROFILES`` entries of committed and peak rates and limits
+Cost multiplier      Two 16 x 16 products, length times rate, in two stages
+Banks                Four ``salu_sram`` wrappers around ``fakeram_256x64``
+Bypass               Forwards the last write of the thread to the next read
+Predicated ALU       Two predicates and one of four (x, y) updates
+Maintenance port     Sweep clears, ageing steps and bank reads in idle slots
+===================  ==================================================================
+
+Three wrappers hold every cell that is not plain logic: ``salu_sram`` (the SRAM
+macro), ``salu_clock_gate`` (the integrated clock gate cell) and ``salu_sync``
+(a two-flop synchronizer).
+
+2 Function
+==========
+
+2.1 Hash and index
+------------------
+
+The key is masked by ``KEY_MASK`` and four CRC-32 values are computed over it.
+Each CRC starts from zero, shifts in key bit 255 first, and is neither reflected
+nor inverted at the end. The polynomials are listed in the following table.
+
+=====  ==============  ===================
+CRC    Polynomial      Common name
+=====  ==============  ===================
+0      0x04C11DB7      CRC-32 (IEEE 802.3)
+1      0x1EDC6F41      CRC-32C
+2      0x741B8CD7      CRC-32K
+3      0x814141AB      CRC-32Q
+=====  ==============  ===================
+
+One step of CRC k over the masked key m is, for i from 255 down to 0,
+``f = c[31] ^ m[i]`` and ``c = (c << 1) ^ (f ? P_k : 0)``. Row r takes its
+10-bit index from the CRC and field that ``INDEX_SEL`` names for it.
+
+2.2 Instruction
+---------------
+
+The instruction of a row is 8 bits. Bits 7 to 5 hold the opcode and bits 4 to 0
+the profile index. The opcodes are listed in the following table.
+
+======  ==========  ===============  =============================================
+Code    Opcode      Mode             Function
+======  ==========  ===============  =============================================
+0       ``NOP``     both             No access, zero result and flags
+1       ``READ``    both             Reads the state
+2       ``ADD``     counter          Saturating add of the operand
+3       ``CMADD``   counter          Conservative count-min add in the row's group
+4       ``METER``   meter            Two-rate three-color meter
+5       ``WRITE``   both             Writes the operand
+6       ``MAX``     counter          Keeps the larger of state and operand
+7       reserved    \-               Executes as ``NOP``
+======  ==========  ===============  =============================================
+
+A row executes its instruction as ``NOP`` when the request was not accepted,
+when the opcode is 0 or 7, when the profile index is at or above ``PROFILES``,
+or when the opcode does not fit the mode of the thread's banks. A ``NOP`` makes
+no bank access, and its slot is idle for maintenance.
+
+2.3 Addressing and state
+------------------------
+
+Each row and thread is configured as counters or as meters by ``CONTROL``,
+because hashed indices spread over every word of a thread and cannot keep the
+two apart. Banks 0 and 1 belong to thread 0, banks 2 and 3 to thread 1. The
+addressing of the 10-bit index is given in the following table.
+
+=======  ============  ==============  =============  ==================================
+Mode     Bank          Word            Half           State (x, y)
+=======  ============  ==============  =============  ==================================
+counter  2t + i[9]     i[8:1]          i[0]           x is the addressed half, y the other
+meter    2t + i[8]     i[7:0]          \-             x is bits 31:0, y is bits 63:32
+=======  ============  ==============  =============  ==================================
+
+A row therefore holds 2,048 counters of 32 bits, or 1,024 meters, each stored as
+a committed arrival time x and a peak arrival time y. In meter mode index bit 9
+is ignored, so a thread addresses 512 meters. Every write replaces the whole
+64-bit word, because the macro has no write mask, so a counter update writes the
+other half back unchanged.
+
+2.4 Predicated update
+---------------------
+
+Every operation reads the word as (x, y), evaluates two predicates, and writes
+one of four (x, y) updates. The operand is v (operand ``CONTROL.operand`` of the
+request), the profile entry is p, the timestamp is ts and the frame length is n.
+The following quantities are used:
+
+* the saturated sum ``a = min(x + v, 2^32 - 1)`` and its carry ``c``,
+* the threshold ``T = {limit_p, limit_c}``,
+* the costs ``cost_c = n * rate_c`` and ``cost_p = n * rate_p``, exact 32-bit
+  products,
+* the tolerances ``tol_c = limit_c * 256`` and ``tol_p = limit_p * 256``.
+
+The counter operations are listed in the following table. Comparisons are
+unsigned, and y is always written back unchanged.
+
+==========  ==========================  ==========================  ========  ==============
+Opcode      Predicate p0, update if     Update if not p0            Result    Flags [1:0]
+==========  ==========================  ==========================  ========  ==============
+``READ``    \-                          no write                    x         {0, x >= T}
+``ADD``     c: x' = 2^32 - 1            x' = x + v                  x'        {c, x' >= T}
+``CMADD``   m > x: x' = m               x' = x                      x'        {c, x' >= T}
+``WRITE``   \-                          x' = v                      x'        {0, x' >= T}
+``MAX``     v > x: x' = v               x' = x                      x'        {0, x' >= T}
+==========  ==========================  ==========================  ========  ==============
+
+For ``CMADD`` each row of the group that executes ``CMADD`` in the slot offers
+the candidate a, m is the minimum of those candidates, and the row writes
+``max(x, m)``. A row that executes anything else offers all ones.
+
+The meter operations are listed in the following table. Differences of times
+are taken modulo 2^32 and read as signed numbers.
+
+==========  ==========================================================  ========  ========
+Opcode      Update                                                      Result    Flags
+==========  ==========================================================  ========  ========
+``READ``    no write                                                    x         0
+``WRITE``   x' = v, y' = v                                              x'        0
+``METER``   by color, below                                             x'        color
+==========  ==========================================================  ========  ========
+
+``METER`` evaluates the predicates ``pp = (ts + tol_p - y >= 0)`` and
+``pc = (ts + tol_c - x >= 0)``. It forms ``bc = ts`` if ``ts - x > 0``, else x,
+and ``bp`` from y in the same way. The four updates are listed in the following
+table.
+
+======  ======  ========  ==================  ==================
+pp      pc      Color     x'                  y'
+======  ======  ========  ==================  ==================
+1       1       green 0   bc + cost_c         bp + cost_p
+1       0       yellow 1  x                   bp + cost_p
+0       1       red 2     x                   y
+0       0       red 2     x                   y
+======  ======  ========  ==================  ==================
+
+The signed comparison is exact while every stored time lies less than 2^31
+units from the timestamp. An arrival time is never more than
+``tol + cost`` ahead of the timestamp, so a profile must keep
+``limit * 256 + 65,535 * rate`` below 2^30 for each rate. Times behind the
+timestamp are kept within 2^30 by the ageing of section 4.3.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+The pipeline is given in the following table. Edge n ends cycle n, and a request
+is sampled at edge 0.
+
+=====  ======  ==================================================================
+Edge   Level   Registered at this edge
+=====  ======  ==================================================================
+0      top     Input registers, slot owner and accept flag
+1      top     Four CRC values, request fields
+2      slice   Slice input registers (``req_*``), after index select and broadcast
+3      slice   Profile entry, operand, bank and word address, maintenance choice
+4      slice   SRAM read of the thread's bank, first multiplier stage
+5      slice   Word X after the bypass, sum a and its carry, cost, ``cm_cand``
+6      slice   Write word W, row result and flags (``rsp_*``)
+7      slice   SRAM write of W
+7      top     Result collector (``out_*``)
+=====  ======  ==================================================================
+
+The next stage samples the result at edge 8. The pipe allows 12 cycles, so four
+cycles are left for stages that timing may need.
+
+3.2 Bank slots and bypass
+-------------------------
+
+A bank of thread t is read at t's edges and written at the other thread's edges,
+so it takes one read and one write every two cycles on its single port. The next
+packet of the same thread reads at edge 6 of the first, before the write at edge
+7, so its read data is replaced by W when bank and word match. Packets four
+cycles apart see the bank. The bypass works on whole words.
+
+The conservative update makes a loop of two cycles: X to ``salu_min4`` to W in
+one cycle, and W through the bypass and the sum to X in the next.
+
+3.3 Slot owner
+--------------
+
+The top keeps a slot owner that alternates every cycle and is set by every
+accepted request. The accept rule and its outcome are given in the *Interface
+Description*, section 6.6. The slice keeps its own copy of the owner from
+``req_valid`` and ``req_thread``, and it issues maintenance for the owner's banks.
+A request that is accepted against the alternation (after at least three idle
+cycles) realigns both copies, and the slice then cancels and issues again every
+maintenance operation that has not written its bank. Without this a maintenance
+write issued one or three cycles before could meet the request's read on the
+bank port.
+
+4 Maintenance
+=============
+
+4.1 Operations
+--------------
+
+A read slot of a bank is idle when the row's packet in that slot does not use the
+bank. Each slot of thread t can carry one maintenance operation on one of the
+thread's idle banks, beside the packet. The operation reads the word at edge 4,
+passes the bypass, and writes at edge 7 like a packet. The operations are listed
+in the following table, by priority.
+
+========  ==============  ================================================================
+Priority  Operation       Write
+========  ==============  ================================================================
+1         Bank read       None; the word after the bypass answers the configuration read
+2         Sweep clear     Counters: 0. Meters: x = y = ts
+3         Ageing step     Each of x and y that lies more than 2^29 behind ts is set to ts - 2^29
+========  ==============  ================================================================
+
+Here ts is the timestamp of the last request accepted at or before the
+operation's slot, and zero when none has been accepted since reset. Among
+eligible banks the lower-numbered one is served first.
+
+4.2 Sweep
+---------
+
+A write of ``CONTROL.sweep`` clears ``STATE.done``, sets ``STATE.busy`` and
+starts a pass over words 0 to 255 of each of the four banks. A start while busy
+restarts the pass. The pass ends when every word has been cleared, which sets
+``STATE.done`` and clears ``STATE.busy``. With hashed traffic a bank is idle in
+about half of its slots, so the pass takes about 1,024 cycles. Traffic that uses
+one bank in every slot stops the pass on that bank until a slot frees. A per-word
+clear flag would bound the clear time, but at 1,024 scan flops per slice it would
+add about 15% to the slice's cell area, so it is not provided.
+
+4.3 Ageing
+----------
+
+With ``CONTROL.age`` set, each meter bank is visited word by word in a continuous
+pass. A word then never holds a time more than 2^29 plus the time of one pass
+behind the timestamp. A pass takes about 1,024 cycles, so the 2^30 bound of
+section 2.4 holds for timestamps that advance less than 2^29 units in that time.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+==========  ============  ================  ================  ===============================
+Clock       Port          Period in func    Period in shift   Reaches
+==========  ============  ================  ================  ===============================
+Core        ``clk``       1.0 ns            10 ns             Slices, top core logic, SRAMs
+Ring        ``ring_clk``  5.0 ns            10 ns             Ring stop only
+==========  ============  ================  ================  ===============================
+
+The clocks are asynchronous to each other in both modes. The mode ``func`` holds
+``scan_en`` at 0. The mode ``shift`` holds ``scan_en`` at 1 and shifts every
+chain at 100 MHz. Chains never cross clock domains.
+
+5.2 Crossings
+-------------
+
+The ring stop crosses into the core domain with a four-phase request and
+acknowledge, each through a ``salu_sync``. The address, write flag and write
+data are held stable while the request is high, and the read data and outcome
+are held stable while the acknowledge is high. A core-in-reset flag crosses into
+the ring domain through a ``salu_sync`` as well. The bounds on these crossings
+are given in section 8.
+
+5.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks.
+Each passes a register pipeline in the top that follows the data, so that each
+stage leaves reset in the cycle in which the first request reaches it. What a
+reset of each domain alone does is given in the *Interface Description*,
+section 7.
+
+The core side of the handshake takes a request only after it has seen the
+request low once since its own reset, so a request that was raised before a core
+reset is never executed after it. The ring side starts a request only while the
+synchronized acknowledge is low, so an acknowledge that is still high after a
+ring reset is never taken for the new access.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a rectangle of about 408 x 256 um, from about 0.11 um2 per placed
+cell at 54% slice utilization. The slices stand in two rows of four. The regions
+are listed in the following table.
+
+==================  ===================  ===================================================
+Region              Size                 Contents
+==================  ===================  ===================================================
+North strip         408 x 20 um          Input registers, hash unit, result collector,
+                                         configuration agent, ring stop
+Slice               about 88 x 110 um    Slice master, all pins on its channel side
+Central channel     12 um high           Both ``salu_min4``, request repeaters
+Vertical channels   three, 12 um wide    Clock trunk, pass-through and request repeaters
+West, east strips   8 um wide            Pass-through registers, ring pins
+==================  ===================  ===================================================
+
+Rows 0 to 3 form group A in columns 0 and 1, and rows 4 to 7 form group B in
+columns 2 and 3. The north row holds rows 0, 1, 4 and 5, the south row rows 2, 3,
+6 and 7. Column 0 and 2 slices are placed R0 in the north row and MX in the
+south row, and column 1 and 3 slices MY and R180. The master keeps ``cm_*`` and
+``clk`` at its south-east corner, so the four corners of a group meet where the
+central channel crosses the vertical channel between the group's columns, and
+``salu_min4`` sits there with wires of about 30 um.
+
+6.2 Slice
+---------
+
+The four SRAMs (16.72 x 42 um each) lie along the north edge of the slice in two
+face-to-face pairs, with their pins facing an 8 um gap that holds the bank logic
+and its hold buffers. The request pipeline, ALU and interface fill the southern
+part. The slice routes on M1 to M5, and its supply pins are on M5.
+
+6.3 Top wiring and layers
+-------------------------
+
+The request broadcast runs along the north strip on M6 and drops on M7 over each
+north-row column to the channel, where it serves both slices of the column.
+Results rise the same way. The pass-through bus is registered once in the west
+strip and once in the east strip and crosses over the south row on M6, with
+repeaters in the vertical channels every 100 um or less. The top routes signals
+on M1 to M7, and the grid straps on M8 and M9 reach the slices' M5 pins through
+via stacks.
+
+7 Clock tree
+============
+
+The root of ``clk`` enters at the centre of the north edge. A balanced trunk runs
+down the middle vertical channel to the central channel and branches west and
+east to the two group centres, where each branch feeds four slice clock pins.
+Each slice builds its own tree from its corner, so the eight slice trees are
+equal and the conservative-update loop sees only the trunk's skew. The top's own
+registers hang on a separate branch balanced to the slices' insertion delay.
+SRAM clock pins are joined to the register tree after it is built. ``ring_clk``
+enters on the west edge and reaches only the ring stop.
+
+8 Budgets
+=========
+
+8.1 Top ports
+-------------
+
+The port budgets are given in the following table, at SS with 30 ps of setup
+uncertainty and 5% OCV.
+
+=================================================  ==========================
+Path                                               Budget
+=================================================  ==========================
+Match-unit input to edge 0                         1000 - 400 - 30 = 570 ps
+Edge 7 to result output                            1000 - 450 - 30 = 520 ps
+Pass-through input to west register                1000 - 500 - 30 = 470 ps
+East register to pass-through output               1000 - 500 - 30 = 470 ps
+West register to east register, about 390 um       one cycle, 970 ps
+Ring ports                                         40% of 5 ns each way
+=================================================  ==========================
+
+8.2 Slice ports
+---------------
+
+The slice's budgets follow from the top's distances. A request field leaves an
+edge-1 register in the north strip, passes the index select and runs up to
+about 250 um to a south-row slice, with repeaters. At about 0.8 ps per um for a
+repeated M6 and M7 wire at SS, plus 100 ps of register and select, it arrives
+within 600 ps. The slice registers it at once, so 370 ps inside the slice leave
+room for the pin-to-register wire and hold buffers. Results and configuration
+read data take the same route back, so they get the same 600 ps outside.
+
+The conservative-update loop is shared as in the following table.
+
+==================================================  ========
+Part of the loop                                    Budget
+==================================================  ========
+Clock to ``cm_cand`` pin, inside the slice          230 ps
+``cm_cand`` through ``salu_min4`` to ``cm_min``     320 ps
+``cm_min`` pin through ``max(x, m)`` to W, setup    420 ps
+Setup uncertainty                                   30 ps
+==================================================  ========
+
+So the slice's SDC puts an output delay of 740 ps on ``cm_cand`` and an input
+delay of 550 ps on ``cm_min``. If placed timing misses the loop, m is registered
+at edge 6 in each row and ``max(x, m)`` is formed in cycle 6 straight into the
+SRAM write data and the bypass. The loop then stays two cycles long.
+
+8.3 SRAM read
+-------------
+
+The SRAM's access time is 218 ps in its only (typical) model, derated by 10%.
+The path from the read at edge 4 to X at edge 5 holds that access, the bypass
+select and the 32-bit saturating add, against 970 ps.
+
+8.4 Crossings
+-------------
+
+The ring's held data is sampled in the core domain at least two core cycles after
+the synchronized request rises, and the core's held answer in the ring domain at
+least two ring cycles after the synchronized acknowledge rises. So every
+crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
+period of the capturing clock, with its hold check removed.
+
+8.5 Power and IR drop
+---------------------
+
+Four SRAMs at 4 mW make about 1.6 W/mm2 over a slice. The 3% drop limit per rail
+is shared as 0.5% in the slice and 2.5% in the top, because the drops add and
+the top's delivery from the bumps dominates. The package is modelled with a VDD
+and a VSS bump every 50 um, interleaved, each a 16 um pad fed along the M9 strap
+segments under it.
+
+9 Revision B0
+=============
+
+B0 is an ECO on the signed-off A0 databases, with at most 3% of a level's cells
+added, resized or moved. It raises the hold uncertainty from 5 to 10 ps and
+tightens the data transition limit from 100 to 75 ps. About 1,130 top nets cross
+a north-row slice unrepeated for about 115 um, and 2,048 pass-through segments
+run about 100 um. Sized only for 100 ps they would need over 1,100 changes in B0
+against about 570 allowed, so their drivers are chosen in the floorplan for
+75 ps. The 296 SRAM inputs of a slice are held with 10 ps of margin in A0 for the
+same reason. The SDC takes the revision's hold uncertainty and transition limit
+as variables.
