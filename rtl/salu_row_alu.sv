@@ -1,0 +1,246 @@
+// ===========================================================================
+// salu_row_alu.sv : predicated update of the packet lane
+// ===========================================================================
+
+module salu_row_alu
+  import salu_pkg::OP_READ, salu_pkg::OP_ADD, salu_pkg::OP_CMADD, salu_pkg::OP_METER, salu_pkg::OP_WRITE, salu_pkg::OP_MAX;
+(
+  input  logic        clk,
+  input  logic        valid_s3,
+  input  logic [2:0]  opcode_s3,
+  input  logic        meter_s3,
+  input  logic        half_s3,
+  input  logic [1:0]  bank_s3,
+  input  logic [7:0]  word_s3,
+  input  logic [31:0] operand_s3,
+  input  logic [31:0] threshold_s3,
+  input  logic [31:0] timestamp_s3,
+  input  logic [31:0] committed_cost_s5,
+  input  logic [31:0] peak_cost_s5,
+  input  logic [31:0] committed_finish_s5,
+  input  logic [31:0] peak_finish_s5,
+  input  logic [63:0] read_word,
+  input  logic [31:0] cm_min,
+  output logic [31:0] cm_cand,
+  output logic        valid_s5,
+  output logic [1:0]  bank_s5,
+  output logic [7:0]  word_s5,
+  output logic [31:0] timestamp_s4,
+  output logic [31:0] timestamp_s5,
+  output logic [3:0]  write_s6,
+  output logic [7:0]  word_s6,
+  output logic [63:0] update_s6,
+  output logic [31:0] rsp_result,
+  output logic [1:0]  rsp_flag
+);
+
+  // ------------------------------------------------------------------------
+  // Stage 4
+  // ------------------------------------------------------------------------
+  logic        valid_s4;
+  logic [2:0]  opcode_s4;
+  logic        meter_s4;
+  logic        half_s4;
+  logic [1:0]  bank_s4;
+  logic [7:0]  word_s4;
+  logic [31:0] operand_s4;
+  logic [31:0] threshold_s4;
+
+  always_ff @(posedge clk) begin
+    valid_s4     <= valid_s3;
+    opcode_s4    <= opcode_s3;
+    meter_s4     <= meter_s3;
+    half_s4      <= half_s3;
+    bank_s4      <= bank_s3;
+    word_s4      <= word_s3;
+    operand_s4   <= operand_s3;
+    threshold_s4 <= threshold_s3;
+    timestamp_s4 <= timestamp_s3;
+  end
+
+  // ------------------------------------------------------------------------
+  // Saturated sum and candidate
+  // ------------------------------------------------------------------------
+  logic        carry;
+  logic [31:0] saturated;
+  logic        cmadd;
+
+  salu_row_adder u_adder (
+    .word      (read_word),
+    .half      (half_s4),
+    .operand   (operand_s4),
+    .saturated (saturated),
+    .carry     (carry)
+  );
+
+  assign cmadd = valid_s4 & (opcode_s4 == OP_CMADD);
+
+  // ------------------------------------------------------------------------
+  // Stage 5
+  // ------------------------------------------------------------------------
+  logic [2:0]  opcode_s5;
+  logic        meter_s5;
+  logic        half_s5;
+  logic [31:0] operand_s5;
+  logic [31:0] threshold_s5;
+  logic [63:0] state_s5;
+  logic [31:0] sum_s5;
+  logic        carry_s5;
+  logic [31:0] candidate_s5;
+  logic        cmadd_low_s5;
+  logic        cmadd_high_s5;
+  logic        operand_reaches_s5;
+  logic [31:0] committed_limit_s5;
+  logic [31:0] peak_limit_s5;
+
+  always_ff @(posedge clk) begin
+    valid_s5            <= valid_s4;
+    opcode_s5           <= opcode_s4;
+    meter_s5            <= meter_s4;
+    half_s5             <= half_s4;
+    bank_s5             <= bank_s4;
+    word_s5             <= word_s4;
+    operand_s5          <= operand_s4;
+    threshold_s5        <= threshold_s4;
+    timestamp_s5        <= timestamp_s4;
+    state_s5            <= read_word;
+    sum_s5              <= saturated;
+    carry_s5            <= carry;
+    candidate_s5        <= cmadd ? saturated : '1;
+    cmadd_low_s5        <= cmadd & !half_s4;
+    cmadd_high_s5       <= cmadd & half_s4;
+    operand_reaches_s5  <= operand_s4 >= threshold_s4;
+    committed_limit_s5  <= timestamp_s4 + 32'({threshold_s4[15:0], 8'd0});
+    peak_limit_s5       <= timestamp_s4 + 32'({threshold_s4[31:16], 8'd0});
+  end
+
+  assign cm_cand = candidate_s5;
+
+  // ------------------------------------------------------------------------
+  // Counter predicates
+  // ------------------------------------------------------------------------
+  logic [31:0] x;
+  logic [31:0] y;
+  logic        operand_above;
+  logic        state_reaches;
+  logic        sum_reaches;
+
+  assign x             = half_s5 ? state_s5[63:32] : state_s5[31:0];
+  assign y             = half_s5 ? state_s5[31:0] : state_s5[63:32];
+  assign operand_above = operand_s5 > x;
+  assign state_reaches = x >= threshold_s5;
+  assign sum_reaches   = sum_s5 >= threshold_s5;
+
+  // ------------------------------------------------------------------------
+  // Meter predicates
+  // ------------------------------------------------------------------------
+  logic [31:0] committed_slack;
+  logic [31:0] peak_slack;
+  logic [31:0] committed_lead;
+  logic [31:0] peak_lead;
+  logic [31:0] committed_next;
+  logic [31:0] peak_next;
+  logic        committed_conform;
+  logic        peak_conform;
+  logic        green;
+  logic        yellow;
+
+  assign committed_slack   = committed_limit_s5 - x;
+  assign peak_slack        = peak_limit_s5 - y;
+  assign committed_lead    = timestamp_s5 - x;
+  assign peak_lead         = timestamp_s5 - y;
+  assign committed_conform = !committed_slack[31];
+  assign peak_conform      = !peak_slack[31];
+  assign green             = peak_conform & committed_conform;
+  assign yellow            = peak_conform & !committed_conform;
+
+  // The base is the timestamp when it lies ahead of the stored time
+  assign committed_next = !committed_lead[31] & (timestamp_s5 != x) ? committed_finish_s5 : x + committed_cost_s5;
+  assign peak_next      = !peak_lead[31] & (timestamp_s5 != y) ? peak_finish_s5 : y + peak_cost_s5;
+
+  // ------------------------------------------------------------------------
+  // Update without the group minimum
+  // ------------------------------------------------------------------------
+  logic [31:0] kept_x;
+  logic [31:0] kept_y;
+  logic        kept_reaches;
+  logic [1:0]  kept_flag;
+
+  always_comb begin
+    kept_x       = x;
+    kept_y       = y;
+    kept_reaches = state_reaches;
+    case (opcode_s5)
+      OP_ADD   : begin
+        kept_x       = sum_s5;
+        kept_reaches = sum_reaches;
+      end
+      OP_WRITE : begin
+        kept_x       = operand_s5;
+        kept_reaches = operand_reaches_s5;
+        if (meter_s5) begin
+          kept_y = operand_s5;
+        end
+      end
+      OP_MAX   : begin
+        kept_x       = operand_above ? operand_s5 : x;
+        kept_reaches = operand_reaches_s5 | state_reaches;
+      end
+      OP_METER : begin
+        kept_x = green ? committed_next : x;
+        kept_y = peak_conform ? peak_next : y;
+      end
+      default  : begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (meter_s5) begin
+      kept_flag = opcode_s5 == OP_METER ? {!peak_conform, yellow} : 2'd0;
+    end
+    else begin
+      kept_flag = {carry_s5 & ((opcode_s5 == OP_ADD) | (opcode_s5 == OP_CMADD)), kept_reaches};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 6
+  // ------------------------------------------------------------------------
+  logic [31:0] update_low;
+  logic [31:0] update_high;
+  logic [31:0] result;
+  logic        reaches;
+
+  salu_row_cmadd u_cmadd (
+    .cm_min       (cm_min),
+    .x            (x),
+    .threshold    (threshold_s5),
+    .take_low     (cmadd_low_s5),
+    .take_high    (cmadd_high_s5),
+    .kept_low     (half_s5 ? y : kept_x),
+    .kept_high    (half_s5 ? kept_x : kept_y),
+    .kept_result  (valid_s5 ? kept_x : '0),
+    .kept_reaches (valid_s5 & kept_flag[0]),
+    .update_low   (update_low),
+    .update_high  (update_high),
+    .result       (result),
+    .reaches      (reaches)
+  );
+
+  logic [31:0] result_s6;
+  logic [1:0]  flag_s6;
+
+  always_ff @(posedge clk) begin
+    update_s6  <= {update_high, update_low};
+    result_s6  <= result;
+    flag_s6[1] <= valid_s5 & kept_flag[1];
+    flag_s6[0] <= reaches;
+    write_s6   <= valid_s5 & (opcode_s5 != OP_READ) ? 4'(1 << bank_s5) : 4'd0;
+    word_s6    <= word_s5;
+  end
+
+  assign rsp_result = result_s6;
+  assign rsp_flag   = flag_s6;
+
+endmodule

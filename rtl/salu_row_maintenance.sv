@@ -1,0 +1,331 @@
+// ===========================================================================
+// salu_row_maintenance.sv : sweep, ageing and bank reads in idle slots
+// ===========================================================================
+
+module salu_row_maintenance (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic [1:0]  control_meter,
+  input  logic        control_age,
+  input  logic        sweep_start,
+  input  logic        read_request,
+  input  logic [9:0]  read_address,
+  input  logic        slot_thread,
+  input  logic        realign,
+  input  logic        packet_execute,
+  input  logic        packet_bank_high,
+  input  logic [63:0] read_word,
+  input  logic [31:0] timestamp_s5,
+  output logic        valid_s3,
+  output logic [1:0]  bank_s3,
+  output logic [7:0]  word_s3,
+  output logic        valid_s5,
+  output logic [1:0]  bank_s5,
+  output logic [7:0]  word_s5,
+  output logic [3:0]  write_s6,
+  output logic [7:0]  word_s6,
+  output logic [63:0] update_s6,
+  output logic        sweep_busy,
+  output logic        sweep_done,
+  output logic        answer,
+  output logic        answer_error,
+  output logic [63:0] answer_data
+);
+
+  // ------------------------------------------------------------------------
+  // Operation kinds
+  // ------------------------------------------------------------------------
+  localparam logic [1:0] KIND_READ  = 2'd0;
+  localparam logic [1:0] KIND_SWEEP = 2'd1;
+  localparam logic [1:0] KIND_AGE   = 2'd2;
+
+  localparam logic [5:0] READ_PATIENCE = 6'd63;
+
+  // ------------------------------------------------------------------------
+  // Lane registers
+  // ------------------------------------------------------------------------
+  logic [1:0]  kind_s3;
+  logic        meter_s3;
+  logic        valid_s4;
+  logic [1:0]  kind_s4;
+  logic        meter_s4;
+  logic [1:0]  bank_s4;
+  logic [7:0]  word_s4;
+  logic [1:0]  kind_s5;
+  logic        meter_s5;
+  logic [63:0] state_s5;
+
+  // ------------------------------------------------------------------------
+  // Maintenance state
+  // ------------------------------------------------------------------------
+  logic [8:0]  sweep_pointer [4];
+  logic [7:0]  age_pointer [4];
+  logic [1:0]  age_turn;
+  logic        read_open;
+  logic        read_waiting;
+  logic [5:0]  read_wait;
+
+  // ------------------------------------------------------------------------
+  // Choice
+  // ------------------------------------------------------------------------
+  // The slot's thread owns banks 2t and 2t + 1, and the packet uses at most
+  // one of them. No operation is issued in a realigning slot. Ageing takes
+  // the two banks in turn when both are idle, because serving the lower one
+  // first would stop the pass of the upper one whenever traffic is light.
+  logic [1:0]  low_bank;
+  logic [1:0]  high_bank;
+  logic        low_idle;
+  logic        high_idle;
+  logic        read_ready;
+  logic        sweep_low;
+  logic        sweep_high;
+  logic        age_ready;
+  logic        age_high;
+  logic        issue;
+  logic [1:0]  issue_kind;
+  logic [1:0]  issue_bank;
+  logic [7:0]  issue_word;
+
+  assign low_bank   = {slot_thread, 1'b0};
+  assign high_bank  = {slot_thread, 1'b1};
+  assign low_idle   = !(packet_execute & !packet_bank_high);
+  assign high_idle  = !(packet_execute & packet_bank_high);
+  assign read_ready = read_waiting & (read_wait != READ_PATIENCE) & (read_address[9] == slot_thread)
+                    & (read_address[8] ? high_idle : low_idle);
+  assign sweep_low  = sweep_busy & !sweep_pointer[low_bank][8] & low_idle;
+  assign sweep_high = sweep_busy & !sweep_pointer[high_bank][8] & high_idle;
+  assign age_ready  = control_age & control_meter[slot_thread];
+  assign age_high   = high_idle & (age_turn[slot_thread] | !low_idle);
+
+  always_comb begin
+    issue      = !realign;
+    issue_kind = KIND_AGE;
+    issue_bank = low_bank;
+    issue_word = age_pointer[low_bank];
+    if (read_ready) begin
+      issue_kind = KIND_READ;
+      issue_bank = read_address[9:8];
+      issue_word = read_address[7:0];
+    end
+    else if (sweep_low) begin
+      issue_kind = KIND_SWEEP;
+      issue_word = sweep_pointer[low_bank][7:0];
+    end
+    else if (sweep_high) begin
+      issue_kind = KIND_SWEEP;
+      issue_bank = high_bank;
+      issue_word = sweep_pointer[high_bank][7:0];
+    end
+    else if (age_ready & age_high) begin
+      issue_bank = high_bank;
+      issue_word = age_pointer[high_bank];
+    end
+    else if (age_ready & low_idle) begin
+      issue_bank = low_bank;
+    end
+    else begin
+      issue = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Lane pipeline
+  // ------------------------------------------------------------------------
+  // A realignment cancels every operation in stages 3 to 5. Its issue
+  // pointer is rolled back below, so the operation is issued again.
+  always_ff @(posedge clk) begin
+    valid_s3 <= reset_n & issue;
+    kind_s3  <= issue_kind;
+    meter_s3 <= control_meter[slot_thread];
+    bank_s3  <= issue_bank;
+    word_s3  <= issue_word;
+    valid_s4 <= valid_s3 & !realign;
+    kind_s4  <= kind_s3;
+    meter_s4 <= meter_s3;
+    bank_s4  <= bank_s3;
+    word_s4  <= word_s3;
+    valid_s5 <= valid_s4 & !realign;
+    kind_s5  <= kind_s4;
+    meter_s5 <= meter_s4;
+    bank_s5  <= bank_s4;
+    word_s5  <= word_s4;
+    state_s5 <= read_word;
+  end
+
+  // ------------------------------------------------------------------------
+  // Rollback
+  // ------------------------------------------------------------------------
+  // Operations of one kind on one bank are issued in word order, so the
+  // oldest cancelled one gives the word to issue next.
+  logic [3:0] sweep_rollback;
+  logic [3:0] age_rollback;
+  logic [7:0] sweep_rollback_word [4];
+  logic [7:0] age_rollback_word [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      sweep_rollback[b]      = 1'b0;
+      age_rollback[b]        = 1'b0;
+      sweep_rollback_word[b] = word_s3;
+      age_rollback_word[b]   = word_s3;
+      if (valid_s3 & (bank_s3 == 2'(b))) begin
+        sweep_rollback[b] = kind_s3 == KIND_SWEEP;
+        age_rollback[b]   = kind_s3 == KIND_AGE;
+      end
+      if (valid_s4 & (bank_s4 == 2'(b))) begin
+        sweep_rollback[b]      = sweep_rollback[b] | (kind_s4 == KIND_SWEEP);
+        age_rollback[b]        = age_rollback[b] | (kind_s4 == KIND_AGE);
+        sweep_rollback_word[b] = kind_s4 == KIND_SWEEP ? word_s4 : sweep_rollback_word[b];
+        age_rollback_word[b]   = kind_s4 == KIND_AGE ? word_s4 : age_rollback_word[b];
+      end
+      if (valid_s5 & (bank_s5 == 2'(b))) begin
+        sweep_rollback[b]      = sweep_rollback[b] | (kind_s5 == KIND_SWEEP);
+        age_rollback[b]        = age_rollback[b] | (kind_s5 == KIND_AGE);
+        sweep_rollback_word[b] = kind_s5 == KIND_SWEEP ? word_s5 : sweep_rollback_word[b];
+        age_rollback_word[b]   = kind_s5 == KIND_AGE ? word_s5 : age_rollback_word[b];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Sweep
+  // ------------------------------------------------------------------------
+  logic sweep_in_flight;
+  logic sweep_finished;
+
+  assign sweep_in_flight = (valid_s3 & (kind_s3 == KIND_SWEEP))
+                         | (valid_s4 & (kind_s4 == KIND_SWEEP))
+                         | (valid_s5 & (kind_s5 == KIND_SWEEP));
+  assign sweep_finished  = sweep_pointer[0][8] & sweep_pointer[1][8] & sweep_pointer[2][8] & sweep_pointer[3][8]
+                         & !sweep_in_flight;
+
+  for (genvar b = 0; b < 4; b++) begin : sweep_bank
+    always_ff @(posedge clk) begin
+      if (sweep_start) begin
+        sweep_pointer[b] <= '0;
+      end
+      else if (realign & sweep_rollback[b]) begin
+        sweep_pointer[b] <= {1'b0, sweep_rollback_word[b]};
+      end
+      else if (issue & (issue_kind == KIND_SWEEP) & (issue_bank == 2'(b))) begin
+        sweep_pointer[b] <= sweep_pointer[b] + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_busy <= 1'b0;
+      sweep_done <= 1'b0;
+    end
+    else if (sweep_start) begin
+      sweep_busy <= 1'b1;
+      sweep_done <= 1'b0;
+    end
+    else if (sweep_busy & sweep_finished) begin
+      sweep_busy <= 1'b0;
+      sweep_done <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Ageing
+  // ------------------------------------------------------------------------
+  for (genvar b = 0; b < 4; b++) begin : age_bank
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        age_pointer[b] <= '0;
+      end
+      else if (realign & age_rollback[b]) begin
+        age_pointer[b] <= age_rollback_word[b];
+      end
+      else if (issue & (issue_kind == KIND_AGE) & (issue_bank == 2'(b))) begin
+        age_pointer[b] <= age_pointer[b] + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      age_turn <= '0;
+    end
+    else if (issue & (issue_kind == KIND_AGE)) begin
+      age_turn[slot_thread] <= !issue_bank[0];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Bank read
+  // ------------------------------------------------------------------------
+  // A read that is still waiting when its count saturates fails. Issue stops
+  // one count earlier, so a read issued late is answered within the limit
+  // even if a realignment cancels it.
+  logic read_issue;
+  logic read_in_flight;
+  logic read_complete;
+  logic read_timeout;
+
+  assign read_issue     = issue & (issue_kind == KIND_READ);
+
+  assign read_in_flight = (valid_s3 & (kind_s3 == KIND_READ))
+                        | (valid_s4 & (kind_s4 == KIND_READ))
+                        | (valid_s5 & (kind_s5 == KIND_READ));
+  assign read_complete  = read_open & valid_s5 & (kind_s5 == KIND_READ) & !realign;
+  assign read_timeout   = read_open & read_waiting & (read_wait == READ_PATIENCE);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_open    <= 1'b0;
+      read_waiting <= 1'b0;
+    end
+    else if (read_request) begin
+      read_open    <= 1'b1;
+      read_waiting <= 1'b1;
+    end
+    else begin
+      read_open    <= read_open & !read_complete & !read_timeout;
+      read_waiting <= (read_waiting & !read_issue & !read_timeout) | (realign & read_in_flight);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      read_wait <= '0;
+    end
+    else if (read_wait != READ_PATIENCE) begin
+      read_wait <= read_wait + 6'd1;
+    end
+  end
+
+  assign answer       = read_complete | read_timeout;
+  assign answer_error = read_timeout;
+  assign answer_data  = state_s5;
+
+  // ------------------------------------------------------------------------
+  // Stage 6
+  // ------------------------------------------------------------------------
+  // An ageing step moves each time that lies more than 2^29 behind the
+  // timestamp up to 2^29 behind it.
+  logic [31:0] age_floor;
+  logic [31:0] x_lag;
+  logic [31:0] y_lag;
+  logic [31:0] aged_x;
+  logic [31:0] aged_y;
+
+  assign age_floor = {timestamp_s5[31:29] - 3'd1, timestamp_s5[28:0]};
+  assign x_lag     = timestamp_s5 - state_s5[31:0];
+  assign y_lag     = timestamp_s5 - state_s5[63:32];
+  assign aged_x    = !x_lag[31] & (x_lag[30] | (x_lag[29] & |x_lag[28:0])) ? age_floor : state_s5[31:0];
+  assign aged_y    = !y_lag[31] & (y_lag[30] | (y_lag[29] & |y_lag[28:0])) ? age_floor : state_s5[63:32];
+
+  always_ff @(posedge clk) begin
+    case (kind_s5)
+      KIND_SWEEP : update_s6 <= meter_s5 ? {timestamp_s5, timestamp_s5} : '0;
+      KIND_AGE   : update_s6 <= {aged_y, aged_x};
+      default    : update_s6 <= state_s5;
+    endcase
+    write_s6 <= valid_s5 & !realign & (kind_s5 != KIND_READ) ? 4'(1 << bank_s5) : 4'd0;
+    word_s6  <= word_s5;
+  end
+
+endmodule
