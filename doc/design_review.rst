@@ -28,10 +28,10 @@ No.   Failing case                                            Severity  Fix or r
       slot of its thread. The sweep never ends, a ring                  pipeline like a packet. The sweep reports completion
       read never completes, and a held handshake blocks                 in ``STATE``. Bank reads fail after 64 cycles and the
       every later ring access.                                          ring never waits. No per-word clear flag (15% area).
-2     A meter cleared to zero, or idle for more than 2^31     Serious   Signed comparison modulo 2^32. A cleared meter holds    Bench run ``meter``
+2     A meter cleared to zero, or idle for more than 2^31     Serious   Signed comparison modulo 2^32. A cleared meter holds    Bench run ``meter_time``
       units, reads as far in the future. Every packet is                the latest timestamp. Ageing keeps times within 2^30
       then red, and red never moves the arrival time.                   units behind the timestamp.
-3     Counters and meters share a row's words under hashing.  Serious   Mode per row and thread. An instruction that does not   Bench run ``modes``
+3     Counters and meters share a row's words under hashing.  Serious   Mode per row and thread. An instruction that does not   Bench run ``ops``
       ADD adds a count to an arrival time, METER overwrites             fit the mode executes as NOP.
       two counters.
 4     A core reset alone clears the sweep and configuration   Serious   Core-in-reset flag synchronized into the ring domain.   Bench run ``core_reset``
@@ -41,11 +41,11 @@ No.   Failing case                                            Severity  Fix or r
 5     A frame whose header beat arrives while the stop is     Serious   Start-of-frame bits on both ring ports. After either    Bench run ``ring_reset``
       in reset loses its header, and its address beat is                reset the stop discards beats until a start of frame.
       taken as a header.
-6     Slot parity not tied to ``in_thread``. After a reset    Serious   Parity taken from ``in_thread`` of accepted requests.   Bench run ``thread``
+6     Slot parity not tied to ``in_thread``. After a reset    Serious   Parity taken from ``in_thread`` of accepted requests.   Bench run ``slots``
       the first request can be thread 1 in an even cycle, or            A rejected request executes as NOP, returns zeros
       a thread repeats. A read meets a write on the port.               and sets a sticky error bit.
-7     The conservative-update loop has three 32-bit compare  Fatal     ``salu_min4`` uses one compare level, six compares in   Worst loop path in the placed
-      levels in series, about 1,085 ps at SS against 1,000.             parallel and a one-hot select (about 820 ps). If that   run of each level, and in flat
+7     The conservative-update loop has three compare          Fatal     ``salu_min4`` uses one compare level, six compares in   Worst loop path in the placed
+      32-bit levels in series, 1,085 ps at SS against 1,000.            parallel and a one-hot select (about 820 ps). If that   run of each level, and in flat
                                                                         misses, m is registered in each row and max(x, m) is    timing after routing
                                                                         formed in the next cycle.
 8     About 1,130 top nets cross a slice unrepeated and       Serious   Drivers of the planned long nets are chosen for 75 ps   Cells added, resized and moved
@@ -58,11 +58,11 @@ No.   Failing case                                            Severity  Fix or r
                                                                         current.
 10    About five hold buffers per SRAM input make 4.5% of     Minor     None needed. The limit of 8% holds.                     Hold-buffer area script at both
       the slice's cell area, and the 10 ps margin adds 1%.                                                                      levels
-11    The rule of finding 6 looks only one cycle back. A      Serious   A request is accepted only when its thread equals the   Bench run ``thread``
+11    The rule of finding 6 looks only one cycle back. A      Serious   A request is accepted only when its thread equals the   Bench run ``slots``
       thread-0 request, two idle cycles and another thread-0            alternating slot owner, or after three idle cycles.
       request three cycles later put the first one's write              So a request of the thread of an accepted request one
       and the second one's read on one bank port at edge 7.             or three cycles earlier is never accepted.
-12    After three idle cycles a request may start the other   Serious   A realignment cancels every maintenance operation      Bench run ``thread``
+12    After three idle cycles a request may start the other   Serious   A realignment cancels every maintenance operation       Bench run ``slots``
       parity. A sweep clear issued one or three cycles                  that has not written its bank, and the slice issues it
       before then writes its bank at the edge at which the              again. Clears and ageing steps can repeat, so the
       new request reads it.                                             repeat changes no outcome.

@@ -54,6 +54,9 @@ module salu_row_maintenance (
   logic [1:0]  kind_s5;
   logic        meter_s5;
   logic [63:0] state_s5;
+  logic        pass_s3;
+  logic        pass_s4;
+  logic        pass_s5;
 
   // ------------------------------------------------------------------------
   // Maintenance state
@@ -152,6 +155,14 @@ module salu_row_maintenance (
     state_s5 <= read_word;
   end
 
+  // A sweep start leaves the clears of the old pass in flight. They are
+  // marked so that a realignment never rolls the new pass back to them.
+  always_ff @(posedge clk) begin
+    pass_s3 <= !sweep_start;
+    pass_s4 <= pass_s3 & !sweep_start;
+    pass_s5 <= pass_s4 & !sweep_start;
+  end
+
   // ------------------------------------------------------------------------
   // Rollback
   // ------------------------------------------------------------------------
@@ -169,19 +180,19 @@ module salu_row_maintenance (
       sweep_rollback_word[b] = word_s3;
       age_rollback_word[b]   = word_s3;
       if (valid_s3 & (bank_s3 == 2'(b))) begin
-        sweep_rollback[b] = kind_s3 == KIND_SWEEP;
+        sweep_rollback[b] = (kind_s3 == KIND_SWEEP) & pass_s3;
         age_rollback[b]   = kind_s3 == KIND_AGE;
       end
       if (valid_s4 & (bank_s4 == 2'(b))) begin
-        sweep_rollback[b]      = sweep_rollback[b] | (kind_s4 == KIND_SWEEP);
+        sweep_rollback[b]      = sweep_rollback[b] | ((kind_s4 == KIND_SWEEP) & pass_s4);
         age_rollback[b]        = age_rollback[b] | (kind_s4 == KIND_AGE);
-        sweep_rollback_word[b] = kind_s4 == KIND_SWEEP ? word_s4 : sweep_rollback_word[b];
+        sweep_rollback_word[b] = (kind_s4 == KIND_SWEEP) & pass_s4 ? word_s4 : sweep_rollback_word[b];
         age_rollback_word[b]   = kind_s4 == KIND_AGE ? word_s4 : age_rollback_word[b];
       end
       if (valid_s5 & (bank_s5 == 2'(b))) begin
-        sweep_rollback[b]      = sweep_rollback[b] | (kind_s5 == KIND_SWEEP);
+        sweep_rollback[b]      = sweep_rollback[b] | ((kind_s5 == KIND_SWEEP) & pass_s5);
         age_rollback[b]        = age_rollback[b] | (kind_s5 == KIND_AGE);
-        sweep_rollback_word[b] = kind_s5 == KIND_SWEEP ? word_s5 : sweep_rollback_word[b];
+        sweep_rollback_word[b] = (kind_s5 == KIND_SWEEP) & pass_s5 ? word_s5 : sweep_rollback_word[b];
         age_rollback_word[b]   = kind_s5 == KIND_AGE ? word_s5 : age_rollback_word[b];
       end
     end
