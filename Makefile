@@ -1,0 +1,169 @@
+# ===========================================================================
+# Makefile : RTL to placed databases for the slice and the top
+# ===========================================================================
+
+THREADS   ?= 8
+RTL_DIR   ?= rtl
+SDC_DIR   ?= constraints
+BUILD     := build
+OPENROAD  ?= openroad
+YOSYS     ?= yosys
+CORNERS   := SS TT FF
+PERIOD_PS := 1000
+TIME      := /usr/bin/time -f "%e s, %M KB"
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+# The flow times scan_en as a free input, so that its net is buffered and
+# shift paths can be repaired; the sign-off modes hold it by case analysis.
+export SALU_SCAN_FREE ?= 1
+export SALU_REVISION  ?= A0
+SDC_VARS := SALU_SCAN_FREE=$(SALU_SCAN_FREE) SALU_REVISION=$(SALU_REVISION)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE salu_row-synth salu_row-floorplan salu_row-global salu_row-place \
+        salu-synth salu-floorplan salu-global salu-place views ci-place bumps clean-salu_row clean-salu
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+salu_row_RTL := $(RTL_DIR)/salu_pkg.sv $(sort $(wildcard $(RTL_DIR)/salu_row*.sv)) \
+                $(RTL_DIR)/salu_sram.sv $(RTL_DIR)/salu_clock_gate.sv
+salu_RTL     := $(RTL_DIR)/salu_pkg.sv $(filter-out $(RTL_DIR)/salu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/salu*.sv)))
+
+salu_row_BLACKBOXES :=
+salu_BLACKBOXES     := salu_row
+salu_row_KEEP       :=
+salu_KEEP           := salu_min4 salu_hash
+
+salu_row_SDC ?= $(SDC_DIR)/salu_row.func.sdc
+salu_SDC     ?= $(SDC_DIR)/salu.func.sdc
+SDC_SOURCES  := $(wildcard $(SDC_DIR)/revision.tcl)
+
+LIB_SCRIPTS := flow/lib/platform.tcl flow/lib/setup.tcl flow/lib/fp_util.tcl flow/lib/report.tcl
+
+VIEWS       := $(BUILD)/salu_row/views
+VIEW_FILES  := $(VIEWS)/salu_row.lef $(foreach corner,$(CORNERS),$(VIEWS)/salu_row_$(corner).lib)
+
+# ---------------------------------------------------------------------------
+# Content signatures
+# ---------------------------------------------------------------------------
+# A stage reruns only when the text of one of its inputs or settings
+# changes: each signature is rewritten only when its hash list differs, and
+# make then sees an unchanged time stamp on an unchanged input.
+define signature
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Run one stage of a level: $(1) level, $(2) script, $(3) log name
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) TOP=$(1) BUILD=$(BUILD)/$(1) SDC=$($(1)_SDC) \
+	    $(TIME) -o $(BUILD)/$(1)/logs/$(3).time $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(2) \
+	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Stages of one level
+# ---------------------------------------------------------------------------
+define level_rules
+
+$(BUILD)/$(1)/sig/synth.sig: FORCE
+	$$(call signature,$$($(1)_RTL) flow/lib/synth.tcl flow/lib/platform.tcl,\
+	    $(1) $$($(1)_BLACKBOXES) $$($(1)_KEEP) $(PERIOD_PS) $$($(1)_RTL))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/sig/synth.sig
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) TOP=$(1) NETLIST=$$@.tmp REPORTS=$(BUILD)/$(1)/reports CLOCK_PERIOD=$(PERIOD_PS) \
+	    BLACKBOXES="$$($(1)_BLACKBOXES)" KEEP_MODULES="$$($(1)_KEEP)" RTL_FILES="$$($(1)_RTL)" \
+	    $(TIME) -o $(BUILD)/$(1)/logs/1_synth.time $(YOSYS) -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/lib/synth.tcl \
+	    || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@mv $$@.tmp $$@
+
+$(BUILD)/$(1)/sig/floorplan.sig: $(BUILD)/$(1)/1_synth.v $$($(1)_SDC) $(2) FORCE
+	$$(call signature,$(BUILD)/$(1)/1_synth.v $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) flow/lib/scan.tcl \
+	    flow/lib/pdn.tcl flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,\
+	    $(1) $$($(1)_SDC) $(SDC_VARS))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/sig/floorplan.sig
+	$$(call openroad_stage,$(1),floorplan.tcl,2_floorplan)
+
+$(BUILD)/$(1)/sig/global.sig: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/2_floorplan.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
+	    flow/lib/global_place.tcl flow/$(1)/setup.tcl,$(1) $(THREADS) $(SDC_VARS))
+
+$(BUILD)/$(1)/3_1_global.odb: $(BUILD)/$(1)/sig/global.sig
+	$$(call openroad_stage,$(1),global_place.tcl,3_1_global)
+
+$(BUILD)/$(1)/sig/place.sig: $(BUILD)/$(1)/3_1_global.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/3_1_global.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
+	    flow/lib/place.tcl flow/$(1)/setup.tcl,$(1) $(THREADS) $(SDC_VARS))
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/sig/place.sig
+	$$(call openroad_stage,$(1),place.tcl,3_place)
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_place.odb flow/lib/image.tcl
+	$$(call openroad_stage,$(1),image.tcl,image)
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-global: $(BUILD)/$(1)/3_1_global.odb
+$(1)-place: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/placed.png
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+
+endef
+
+# The top reads the placed slice by its abstract and timing views.
+$(eval $(call level_rules,salu_row,))
+$(eval $(call level_rules,salu,$(VIEW_FILES)))
+
+# ---------------------------------------------------------------------------
+# Views of the placed slice
+# ---------------------------------------------------------------------------
+# One session for each corner, from the SDC without its driving cells.
+$(BUILD)/salu_row/sig/views.sig: $(BUILD)/salu_row/3_place.odb FORCE
+	$(call signature,$(BUILD)/salu_row/3_place.odb $(salu_row_SDC) $(SDC_SOURCES) $(LIB_SCRIPTS) flow/lib/views.tcl,$(CORNERS) $(SDC_VARS))
+
+$(VIEWS)/salu_row.lef: $(BUILD)/salu_row/sig/views.sig
+	@mkdir -p $(VIEWS)
+	LEVEL=salu_row TOP=salu_row BUILD=$(BUILD)/salu_row SDC=$(salu_row_SDC) VIEW=lef \
+	    $(TIME) -o $(BUILD)/salu_row/logs/views_lef.time $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
+	    > $(BUILD)/salu_row/logs/views_lef.log 2>&1 \
+	    || { tail -20 $(BUILD)/salu_row/logs/views_lef.log; exit 1; }
+
+$(VIEWS)/salu_row_%.lib: $(BUILD)/salu_row/sig/views.sig
+	@mkdir -p $(VIEWS)
+	LEVEL=salu_row TOP=salu_row BUILD=$(BUILD)/salu_row SDC=$(salu_row_SDC) VIEW=lib CORNERS=$* \
+	    $(TIME) -o $(BUILD)/salu_row/logs/views_$*.time $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/views.tcl \
+	    > $(BUILD)/salu_row/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/salu_row/logs/views_$*.log; exit 1; }
+
+views: $(VIEW_FILES)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+ci-place: $(BUILD)/salu_row/3_1_global.odb
+	LEVEL=salu_row TOP=salu_row BUILD=$(BUILD)/salu_row SDC=$(salu_row_SDC) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/checks.tcl \
+	    > $(BUILD)/salu_row/logs/ci_checks.log 2>&1 \
+	    || { tail -30 $(BUILD)/salu_row/logs/ci_checks.log; exit 1; }
+	@tail -8 $(BUILD)/salu_row/logs/ci_checks.log
+
+# ---------------------------------------------------------------------------
+# Package model
+# ---------------------------------------------------------------------------
+bumps: $(BUILD)/salu/bumps.toml
+
+$(BUILD)/salu/bumps.toml: $(BUILD)/salu/2_floorplan.odb flow/lib/bumps.tcl
+	$(call openroad_stage,salu,bumps.tcl,bumps)
+
+FORCE:
+
+include $(wildcard mk/*.mk)

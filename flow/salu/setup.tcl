@@ -1,0 +1,107 @@
+# ===========================================================================
+# setup.tcl : stage top settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# The slice enters as the abstract and timing models of its placed layout.
+set slice_views build/salu_row/views
+set macro_lefs  [list $slice_views/salu_row.lef]
+proc macro_libs {corner} {
+    global slice_views
+    return [list $slice_views/salu_row_$corner.lib]
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Strips and channels are multiples of 0.432 um across and 2.16 um up, so
+# every slice, mirrored or not, keeps its pins on the top's tracks.
+set slice_master      salu_row
+set north_strip       19.44
+set south_strip       4.32
+set side_strip        8.208
+set column_channel    11.664
+set row_channel       10.8
+set core_margin       0.54
+set slice_halo        0.5
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Slices by column, north row first
+set slice_columns {
+    {u_row0 u_row2}
+    {u_row1 u_row3}
+    {u_row4 u_row6}
+    {u_row5 u_row7}
+}
+
+# Cells kept in place by instance name
+set passthru_west_cells {u_passthru.pt_west_* u_passthru.u_west_gate.*}
+set passthru_east_cells {pt_out_*_reg u_passthru.pt_east_* u_passthru.u_east_gate.*}
+set min4_cells          {{u_min4_a.*} {u_min4_b.*}}
+set north_registers     {u_hash.* u_ingress.* u_collect.* key_mask* index_sel* out_*_reg}
+
+# The input, CRC and result registers are held in the north strip during
+# global placement, so that the hash logic between them stays there too.
+# Without that the placer pulls the CRC registers down to the slices' pins
+# and stretches the hash cycle over 130 um.
+proc anchors {} {
+    global north_registers slice_halo
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set slices_top 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set slices_top [expr {max($slices_top, [[$inst getBBox] yMax])}]
+        }
+    }
+    return [list $north_registers [list [um [$core xMin]] [expr {[um $slices_top] + $slice_halo}] \
+        [um [$core xMax]] [um [$core yMax]]]]
+}
+
+# Port buffers that join each region
+set region_ports {
+    passthru_west {pt_in_ ring_in_ ring_rst_n}
+    passthru_east {pt_out_ ring_out_}
+}
+
+# Pins by edge
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set pins_middle {in_ rst_n}
+set pins_north  {out_}
+set pins_west  {pt_in_ ring_in_ ring_clk ring_rst_n}
+set pins_east  {pt_out_ ring_out_}
+set pins_south {scan_}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set pdn_pin_layer          ""
+set pdn_strap_width        0.312
+set pdn_strap_pitch        4.32
+set pdn_strap_offset       1.08
+set pdn_mesh_width         {M8 1.6 M9 1.6}
+set pdn_mesh_pitch         {M8 9.6 M9 8.0}
+set pdn_mesh_offset        {M8 2.0 M9 1.2}
+set pdn_macro_masters      [list $slice_master]
+set pdn_macro_connect      {M5 M8}
+# One cut a level at each crossing of a slice pin and an M8 strap gives
+# about 240 cuts a level for each slice and rail, and leaves M6 and M7 open
+# for the nets that cross the slices.
+set pdn_macro_connect_args {-cut_pitch 0.078 -max_rows 1 -max_columns 1}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density     0.55
+set setup_margin      0
+
+# Conservative-update loop, candidate to minimum through salu_min4
+set path_reports {
+    cm_loop {-to [get_pins u_row*/cm_min*] -group_path_count 4}
+}
+set layer_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
