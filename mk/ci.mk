@@ -7,7 +7,7 @@ CI_CORES  ?= $(THREADS)
 SIGNOFF   ?= signoff
 FLOORPLAN_FAULT := tests/cases/salu_row_flipped_sram.def
 comma     := ,
-CI_ONLY   := lock$(comma)design$(comma)bench
+CI_ONLY   := lock$(comma)design$(comma)bench$(comma)mutants
 
 .PHONY: ci floorplan-salu_row floorplan-salu floorplan-fault
 

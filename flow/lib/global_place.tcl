@@ -29,7 +29,7 @@ set anchored {}
 foreach {patterns box} [anchors] {
     set anchored [concat $anchored [anchor_registers $patterns {*}$box]]
 }
-global_placement -density $place_density -timing_driven -routability_driven \
+global_placement -density $place_density -timing_driven {*}$place_options \
     -pad_left 1 -pad_right 1
 foreach inst $anchored {
     $inst setPlacementStatus PLACED

@@ -98,6 +98,10 @@ set pdn_macro_connect_args {-cut_pitch 0.078 -max_rows 1 -max_columns 1}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density     0.55
+
+# Routability mode inflated the cells at the channel crossings until the
+# placer diverged; the channels are judged at global routing instead.
+set place_options     {}
 set setup_margin      0
 
 # Conservative-update loop, candidate to minimum through salu_min4

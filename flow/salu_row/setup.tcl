@@ -44,6 +44,7 @@ set pdn_macro_connect_args {}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density     0.62
+set place_options     {-routability_driven}
 set setup_margin      20
 set layer_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
 
