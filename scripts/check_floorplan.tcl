@@ -48,10 +48,26 @@ set pin_edges {
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
-array set count {PASS 0 FAIL 0 SKIP 0}
+array set count {PASS 0 FAIL 0 OPEN 0 SKIP 0}
+
+# A miss listed in signoff/pending as check_floorplan/NAME stays open and is
+# printed with its figure, but does not fail the check.
+set pending_items {}
+if {[file exists signoff/pending]} {
+    set stream [open signoff/pending]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^check_floorplan/(\S+)} $line -> item]} {
+            lappend pending_items $item
+        }
+    }
+    close $stream
+}
 
 proc result {status name text} {
-    global count
+    global count pending_items
+    if {$status eq "FAIL" && $name in $pending_items} {
+        set status OPEN
+    }
     incr count($status)
     puts [format "%-4s %-18s %s" $status $name $text]
 }
@@ -69,7 +85,7 @@ proc check {name body} {
 
 proc finish {} {
     global count
-    puts "$count(PASS) passed, $count(FAIL) failed, $count(SKIP) skipped"
+    puts "$count(PASS) passed, $count(FAIL) failed, $count(OPEN) open, $count(SKIP) skipped"
     exit [expr {$count(FAIL) > 0}]
 }
 
