@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. runs.rst : table of the layout runs
+.. ===========================================================================
+
+=================
+Run table
+=================
+
+Each run that reached a stage is listed in the following table. Timing is
+setup at SS with ideal clocks, 30 ps of uncertainty and 5% derates, on
+placement parasitics. Hold, overflow and DRC are given once the run reaches
+the clock tree, global routing and detailed routing, and a dash means that the
+run stopped before. Areas are standard-cell areas, without the macros.
+
+==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
+No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold  Overflow  DRC   Area (um2)  Record
+==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
+1   \-        salu_row    place     +1.1        0           \-    \-        \-    3015        first slice placement
+2   \-        salu        place     -101.9      -14159.5    \-    \-        \-    5531.9      ``placement_first_top.rst``
+3   \-        salu        place     +0.9        0           \-    \-        \-    6356.1      ``placement_first_top.rst``
+4   dc30f21   salu_row    place     -42.7       -3057.6     \-    \-        \-    2890.4      ``placement_landing.rst``
+5   dc30f21   salu        place     -43.8       -235.1      \-    \-        \-    6078.5      ``placement_landing.rst``
+==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
+
+Runs 1 to 3 were made on working trees before the first commit of the flow,
+so they name no commit. Run 4 and 5 were made on a clean clone with
+``make salu_row-place views salu-place`` at the default of eight threads.
