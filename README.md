@@ -48,6 +48,8 @@ flop's scan input until the chains are stitched. Without them the slice has
 20,195 cells and the top 39,188 of its own, about 200,700 in all
 against the planned 195,000. The top's own count is mostly repeaters on the
 request broadcast, the results, the configuration bus and the pass-through bus.
+`PROFILES` stays at 16: the accepted range of 8 to 24 moves a slice by about
+2,600 cells either way, and 16 keeps the whole stage nearest to 195,000.
 
 Closed: the specification, interface and review table; the reference model and
 the self-checking bench (eight runs, all passing); the full-size RTL of both
