@@ -56,9 +56,15 @@ Inside the slice the same loop is the worst path, from ``cm_min[24]`` to the
 write word register ``packet_update_s6[25]``, 42.7 ps over the slice's own
 550 ps input budget. The pin is 80 ps of buffers away from the compare, so the
 next run places the compare and select of ``salu_row_cmadd`` near the
-south-east corner. The loop budget of the specification (section 8.2) is met
-by 0.3 ps in the top's view, so the registered minimum that the plan keeps in
-reserve is not needed yet.
+south-east corner.
+
+The shares of the loop differ from the budget of the specification (section
+8.2). The slice's clock to ``cm_cand`` takes 133 ps against 230, while
+``salu_min4`` with its wires takes about 418 ps against 320, and the slice's
+views give ``cm_min`` 419 ps of setup against 420. The loop closes by 0.3 ps
+only with ideal clocks, so the skew of the clock trunk between the group's
+slices will break it. The registered minimum that the plan keeps in reserve
+(m registered at edge 6 in each row) is therefore the next RTL change.
 
 4 Pass-through
 ==============
