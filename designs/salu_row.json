@@ -55,7 +55,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=slots",
-      "+test=config"
+      "+test=config",
+      "+test=maintenance"
     ]
   },
   "spec": "doc/spec.rst",

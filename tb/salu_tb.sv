@@ -283,8 +283,11 @@ module salu_tb;
       p.accepted   = model.slot(in_valid, in_thread, in_timestamp, log_first, log_last);
       p.log_before = log_first;
       p.log_after  = log_last;
-      if (in_valid && !p.accepted)
+      if (in_valid && !p.accepted) begin
         rejects_seen++;
+        if (verbose)
+          $display("request of thread %0d rejected at cycle %0d", in_thread, cycle);
+      end
     end
     hist_packet[cycle % HISTORY]   = p;
     hist_rst[cycle % HISTORY]      = rst_n;
@@ -1973,6 +1976,8 @@ module salu_tb;
         ring_idle(10);
         ring_write(top_address(TOP_KEY_MASK0), 64'hffff_ffff_0000_0000);
         ring_idle(10);
+        ring_write(top_address(TOP_INDEX_SEL), {32'h0, 32'h0246_8ace});
+        ring_idle(30);
         config_phase = 1;
         ring_idle(10);
         ring_write(row_address(4, ROW_CONTROL), {55'h0, 1'b0, 3'h0, 5'b0_10_00});
@@ -1996,6 +2001,143 @@ module salu_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: maintenance
+  // ------------------------------------------------------------------------
+  // A bank read held back by traffic for about 44 cycles must still complete.
+  task automatic late_bank_read(int row);
+    logic [63:0] value;
+    logic [15:0] address;
+    address  = row_address(row, ROW_BANK_BASE + 12'(7 + row));
+    pin_stop = 1'b0;
+    fork
+      pinned_flow(0);
+      ring_read(address, value);
+      begin
+        wait (acc_state == PENDING && acc_addr == address);
+        #(44.0 * period_ns);
+        pin_stop = 1'b1;
+      end
+    join
+    idle(4);
+  endtask
+
+  // Requests against the alternation every 20 cycles, with no bank access and one timestamp
+  task automatic realign_traffic(int cycles);
+    logic thread;
+    thread = 1'b0;
+    for (int i = 0; i < cycles / 20 && !finished; i++) begin
+      issue(make_request(thread, random_key(), 64'h0, {4{$urandom}}, timestamp, 16'd64));
+      thread = !thread;
+      idle(19);
+    end
+  endtask
+
+  task automatic run_maintenance();
+    logic [ROWS-1:0][4:0] control;
+    logic [255:0]         key_m, key_c;
+    logic [63:0]          value;
+    power_up();
+    profile_table[0] = {16'h0000, 16'd0, 16'h0100, 16'd0};
+    profile_table[1] = {16'd1,    16'd200, 16'd1,  16'd1};
+    profile_table[2] = {16'd1,    16'd1,   16'd1,  16'd200};
+    profile_table[3] = {16'h0001, 16'd0, 16'h0000, 16'd0};
+    profile_table[4] = {16'd800,  16'd1, 16'd2,    16'd9};
+    profile_table[5] = {16'd3,    16'd2, 16'd2,    16'd5};
+    control = '0;
+    configure(control, 6);
+    make_pinned_keys();
+
+    // Bank reads that wait for a free slot in every row
+    for (int r = 0; r < ROWS; r++)
+      late_bank_read(r);
+
+    // Meter sweep of every row. Idle cycles and rejected requests carry other timestamps, and the
+    // clear must use the last accepted one.
+    control = {ROWS{5'b0_00_11}};
+    timestamp = 32'h1234_5679;
+    issue(make_request(0, random_key(), 64'h0, '0, timestamp, 16'd64));
+    idle(4);
+    set_controls(control, 1'b1);
+    sweep_running = 1'b1;
+    fork
+      begin
+        wait_sweep(8'hff, 4000);
+        sweep_running = 1'b0;
+      end
+      while (sweep_running && !finished) begin
+        issue(make_request(0, random_key(), 64'h0, '0, timestamp, 16'd64));
+        issue(make_request(0, random_key(), 64'h0, '0, $urandom, 16'd64));
+        rejects_planned++;
+        idle(40);
+      end
+    join
+    solver_setup();
+    for (int r = 0; r < ROWS; r++)
+      for (int b = 0; b < BANKS; b++)
+        ring_read(row_address(r, ROW_BANK_BASE + {2'b00, 2'(b), 8'(17 * r + 61 * b)}), value);
+
+    // Meter colors in every row, with the peak and the committed rate each running ahead
+    key_m = key_for(same_word(0, 0, 150, 0, 7));
+    key_c = key_for(same_word(1, 1, 150, 0, 7));
+    idle(3);
+    for (int i = 0; i < 24; i++) begin
+      timestamp += 32'd300;
+      issue(make_request(0, key_m, all_rows(OP_METER, 5'(1 + i % 5)), '0, timestamp, 16'(64 + 50 * i)));
+      issue(make_request(1, key_c, all_rows(OP_METER, 5'(i % 6)), '0, timestamp, 16'(1500 - 50 * i)));
+    end
+    idle(8);
+    key_m = key_for(same_word(0, 1, 210, 0, 1));
+    key_c = key_for(same_word(1, 1, 210, 0, 1));
+    idle(3);
+    foreach (meter_edge[i]) begin
+      issue(make_request(0, key_m, all_rows(OP_WRITE, 5'd5), {32'd0, 32'h8000_0000 + 32'(i), 32'd0, 32'd0}, timestamp,
+                         16'd10));
+      issue(make_request(1, key_c, all_rows(OP_WRITE, 5'd5), {32'h4000_0000, 32'd0, 32'd0, 32'd0}, timestamp, 16'd10));
+      issue(make_request(0, key_m, all_rows(OP_METER, 5'd5), '0, 32'h8000_0000 + 32'(i) - meter_edge[i], 16'd10));
+      issue(make_request(1, key_c, all_rows(OP_METER, 5'd5), '0, 32'h4000_0000 - meter_edge[i], 16'(3 + i)));
+    end
+    idle(8);
+
+    // Ageing of both meter banks of both threads in every row, against realigning requests
+    timestamp += 32'h3000_0000;
+    issue(make_request(0, random_key(), 64'h0, '0, timestamp, 16'd64));
+    idle(4);
+    control = {ROWS{5'b1_00_11}};
+    set_controls(control, 1'b0);
+    realign_traffic(2200);
+    for (int r = 0; r < ROWS; r++)
+      model.age_settle(r);
+    scan_memory(timestamp, 0);
+
+    // Ageing leaves counter banks alone
+    control = controls(5'b1_00_01, 5'b1_00_10, 5'b1_00_01, 5'b1_00_10,
+                       5'b1_00_01, 5'b1_00_01, 5'b1_00_10, 5'b1_00_10);
+    set_controls(control, 1'b0);
+    solver_setup();
+    for (int t = 0; t < 2; t++)
+      for (int b = 0; b < 2; b++) begin
+        key_c = key_for(same_word(t, b, 90, 0, 11));
+        slot_pair(t, key_c, all_rows(OP_WRITE, 5'd0), {4{32'd5}});
+      end
+    idle(4);
+    timestamp += 32'h3000_0000;
+    issue(make_request(0, random_key(), 64'h0, '0, timestamp, 16'd64));
+    idle(4);
+    realign_traffic(2200);
+    for (int r = 0; r < ROWS; r++)
+      model.age_settle(r);
+    scan_memory(timestamp, 0);
+
+    // Every profile entry of every row written apart and read back
+    for (int r = 0; r < ROWS; r++)
+      for (int e = 0; e < PROFILES; e++)
+        ring_write(row_address(r, ROW_PROFILE_BASE + 12'(e)), {16'(r), 16'(e), 16'(r * 16 + e), 16'(~e)});
+    for (int r = 0; r < ROWS; r++)
+      for (int e = 0; e < PROFILES; e++)
+        ring_read(row_address(r, ROW_PROFILE_BASE + 12'(e)), value);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
   initial begin
@@ -2013,6 +2155,7 @@ module salu_tb;
     verbose = $test$plusargs("verbose");
     case (test_name)
       "workload":   cycle_limit = 20000;
+      "maintenance": cycle_limit = 80000;
       default:      cycle_limit = 40000;
     endcase
     start_clocks();
@@ -2025,6 +2168,7 @@ module salu_tb;
       "ring_reset": run_ring_reset();
       "slots":      run_slots();
       "config":     run_config();
+      "maintenance": run_maintenance();
       default:      error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

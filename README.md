@@ -40,7 +40,7 @@ from `signoff run --only lock,design,bench,mutants` on the same commit.
 | Data and clock transition, A0                 | 100 ps, 60 ps    | repaired at placement; clock not built     | open   |
 | Hold uncertainty, setup uncertainty           | 5 ps, 30 ps      | in the SDC of both levels                  | met    |
 | Mutants caught, slice                         | 85%, 70% control | 86.7%, 80%                                 | met    |
-| Mutants caught, top                           | 85%, 70% control | 80%, 50%                                   | open   |
+| Mutants caught, top                           | 85%, 70% control | 93.3%, 75%                                 | met    |
 | Cells placed (slice, top's own)               | about 22,000 and 19,000 | 24,358 and 51,861 (taps and scan ties included) | see note |
 
 The placed counts include the well taps and the tie cell that holds each scan
@@ -52,14 +52,14 @@ request broadcast, the results, the configuration bus and the pass-through bus.
 2,600 cells either way, and 16 keeps the whole stage nearest to 195,000.
 
 Closed: the specification, interface and review table; the reference model and
-the self-checking bench (eight runs, all passing); the full-size RTL of both
+the self-checking bench (nine runs, all passing); the full-size RTL of both
 levels; constraints by mode with the revision's figures as variables; the flow
 through placement at both levels with scan flops in place; CI.
 
 Open: scan stitching and the scan shift simulation, clock trees, routing, GDS,
 the hand-off views, the whole `signoff run` at each level, the project's own
 scripts for flat timing, four-state simulation, hold-buffer area, IR split and
-port-register skew, coverage, the top's mutant score, and the slice
+port-register skew, coverage, and the slice
 utilization (placed above 54%). `signoff/pending` lists each open sign-off item
 with its figure.
 
