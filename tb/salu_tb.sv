@@ -1211,7 +1211,7 @@ module salu_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // Directed helpers
+  // Directed sequences
   // ------------------------------------------------------------------------
   function automatic logic [63:0] row_instr(logic [7:0] r0, logic [7:0] r1, logic [7:0] r2, logic [7:0] r3,
                                             logic [7:0] r4, logic [7:0] r5, logic [7:0] r6, logic [7:0] r7);

@@ -1,5 +1,5 @@
 # ===========================================================================
-# fp_util.tcl : floorplan helpers shared by both levels
+# fp_util.tcl : floorplan procedures used by both levels
 # ===========================================================================
 
 proc snap_up {value grid} {
