@@ -263,8 +263,11 @@ Priority  Operation       Write
 ========  ==============  ================================================================
 
 Here ts is the timestamp of the last request accepted at or before the
-operation's slot, and zero when none has been accepted since reset. Among
-eligible banks the lower-numbered one is served first.
+operation's slot, and zero when none has been accepted since reset. A bank read
+and a sweep clear serve the lower-numbered of the eligible banks first. Ageing
+takes the thread's two banks in turn when both are idle, because serving the
+lower one first would stop the pass of the upper one whenever traffic is
+light.
 
 4.2 Sweep
 ---------
