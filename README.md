@@ -21,9 +21,11 @@ floorplans; clock trees, routing, GDS and the whole sign-off run are not done
 yet, so every layout and timing check of `signoff` stands open in
 `signoff/pending`.
 
-The figures below come from commit `dc30f21` (placement run
-`runs/placement_landing.rst`, SS corner, ideal clocks, placement parasitics) and
-from `signoff run --only lock,design,bench,mutants` on the same commit.
+The layout figures below come from commit `dc30f21` (placement run
+`runs/placement_landing.rst`, SS corner, ideal clocks, placement parasitics).
+The bench and mutant figures come from `signoff run --only
+lock,design,bench,mutants` in the CI sequence on commit `c587c7d`, whose RTL is
+that of `dc30f21`.
 
 | Target (specification)                        | Limit            | Measured                                   | State  |
 |-----------------------------------------------|------------------|--------------------------------------------|--------|
@@ -39,7 +41,7 @@ from `signoff run --only lock,design,bench,mutants` on the same commit.
 | Static IR drop                                | 0.5% slice, 2.5% top | not measured (no routed grid)          | open   |
 | Data and clock transition, A0                 | 100 ps, 60 ps    | repaired at placement; clock not built     | open   |
 | Hold uncertainty, setup uncertainty           | 5 ps, 30 ps      | in the SDC of both levels                  | met    |
-| Mutants caught, slice                         | 85%, 70% control | 86.7%, 80%                                 | met    |
+| Mutants caught, slice                         | 85%, 70% control | 90%, 90%                                   | met    |
 | Mutants caught, top                           | 85%, 70% control | 93.3%, 75%                                 | met    |
 | Cells placed (slice, top's own)               | about 22,000 and 19,000 | 24,358 and 51,861 (taps and scan ties included) | see note |
 
