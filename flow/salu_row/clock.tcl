@@ -34,6 +34,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # route. Clock gates end the walk, since a gated leaf would stop the SRAM
 # clock.
 set index 0
+set sram_buffers {}
 foreach {pin root_net} $sram_clock_pins {
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -79,10 +80,11 @@ foreach {pin root_net} $sram_clock_pins {
     set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
     lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
     $pin connect $tap
-    insert_buffer -buffer_cell $sram_clock_buffer \
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
         -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
         -location [list [um $tap_x] [um $tap_y]] \
-        -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+        -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
+    lappend sram_buffers [get_full_name $buffer] $pin
     utl::info FLW 181 [format "%-36s from %s" [[$pin getInst] getName] [$tap getName]]
     incr index
 }
@@ -90,8 +92,30 @@ foreach {pin root_net} $sram_clock_pins {
 # Repeaters on the SRAM wires
 # The upper SRAMs' clock pins stand about 100 um from the buffers beside the
 # tree's root, and that wire alone gave 190 to 220 ps of transition after
-# global route.
-repair_clock_nets -max_wire_length $sram_clock_wire_length
+# global route. The repeaters are placed on the SRAM wires alone, because
+# repair_clock_nets also cut the register tree's nets and left the cm_min
+# port registers 40 ps behind the mean arrival.
+set sram_width [um [[[lindex [insts_of_master $sram_master] 0] getMaster] getWidth]]
+set column_x0 [expr {$sram_width + $sram_halo + 1.0}]
+set column_x1 [expr {[um [[$block getDieArea] xMax]] - $sram_width - $sram_halo - 1.0}]
+set sram 0
+foreach {buffer pin} $sram_buffers {
+    lassign [lmap coordinate [[$block findInst $buffer] getLocation] {um $coordinate}] x0 y0
+    set pin_box [$pin getBBox]
+    set x1 [expr {min(max([um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]], $column_x0), $column_x1)}]
+    set y1 [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $sram_clock_wire_length))}]
+    set loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    for {set step 0} {$step < $steps - 1} {incr step} {
+        set fraction [expr {double($step + 1) / $steps}]
+        set point [list [expr {$x1 + ($x0 - $x1) * $fraction}] [expr {$y1 + ($y0 - $y1) * $fraction}]]
+        set repeater [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location $point \
+            -buffer_name clkrep_sram_${sram}_$step -net_name clknet_sram_${sram}_$step]
+        set loads [get_pins [get_full_name $repeater]/A]
+    }
+    utl::info FLW 182 "[expr {max($steps - 1, 0)}] repeaters on the clock wire of SRAM $sram"
+    incr sram
+}
 
 # ---------------------------------------------------------------------------
 # Port buffer

@@ -25,7 +25,9 @@ set sram_halo             1.0
 set min_routing_layer     M2
 set max_routing_layer     M5
 set pin_layers_horizontal M4
-set pin_layers_vertical   {M3 M5}
+# South-edge pins stay on M3: M5 pins there left routed M5 shapes 12 nm from
+# them, under the 24 nm M5.S.1 spacing that sign-off's DRC measures.
+set pin_layers_vertical   M3
 set port_buffer           BUFx4_ASAP7_75t_L
 set region_ports          {}
 proc anchors {} {
