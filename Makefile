@@ -3,6 +3,7 @@
 # ===========================================================================
 
 THREADS   ?= 8
+ROUTE_THREADS ?= 12
 RTL_DIR   ?= rtl
 SDC_DIR   ?= constraints
 BUILD     := build
@@ -25,9 +26,9 @@ SDC_VARS := SALU_SCAN_FREE=$(SALU_SCAN_FREE) SALU_REVISION=$(SALU_REVISION)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE salu_row-synth salu_row-floorplan salu_row-global salu_row-place salu_row-stitch \
-        salu_row-cts salu_row-grt salu_row-route salu_row-final \
+        salu_row-cts salu_row-grt salu_row-route salu_row-eco salu_row-final \
         salu-synth salu-floorplan salu-global salu-place salu-stitch \
-        salu-cts salu-grt salu-route salu-final \
+        salu-cts salu-grt salu-route salu-eco salu-final \
         views ci-place bumps clean-salu_row clean-salu
 
 # ---------------------------------------------------------------------------
@@ -64,11 +65,12 @@ define signature
 endef
 
 # Run one stage of a level: $(1) level, $(2) script, $(3) log name,
-# $(4) corners loaded, if not the slow one alone
+# $(4) corners loaded, if not the slow one alone, $(5) threads, if not
+# THREADS
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	LEVEL=$(1) TOP=$(1) BUILD=$(BUILD)/$(1) SDC=$($(1)_SDC) $(if $(4),CORNERS="$(4)") \
-	    $(TIME) -o $(BUILD)/$(1)/logs/$(3).time $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(2) \
+	    $(TIME) -o $(BUILD)/$(1)/logs/$(3).time $(OPENROAD) -no_init -no_splash -threads $(if $(5),$(5),$(THREADS)) -exit flow/lib/$(2) \
 	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
@@ -138,10 +140,17 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/sig/grt.sig
 
 $(BUILD)/$(1)/sig/route.sig: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/5_1_grt.odb $(LIB_SCRIPTS) flow/lib/route.tcl flow/$(1)/setup.tcl,\
-	    $(1) $(THREADS))
+	    $(1) $(ROUTE_THREADS))
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/sig/route.sig
-	$$(call openroad_stage,$(1),route.tcl,5_2_route)
+	$$(call openroad_stage,$(1),route.tcl,5_2_route,,$(ROUTE_THREADS))
+
+$(BUILD)/$(1)/sig/eco.sig: $(BUILD)/$(1)/5_2_route.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/5_2_route.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
+	    flow/lib/eco.tcl flow/$(1)/setup.tcl,$(1) $(ROUTE_THREADS) $(REPAIR_CORNERS) $(SDC_VARS))
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/sig/eco.sig
+	$$(call openroad_stage,$(1),eco.tcl,5_3_eco,$(REPAIR_CORNERS),$(ROUTE_THREADS))
 
 $(BUILD)/$(1)/sig/final.sig: $(BUILD)/$(1)/5_2_route.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/5_2_route.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
@@ -164,6 +173,7 @@ $(1)-stitch: $(BUILD)/$(1)/3_3_stitch.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/routed.png
 
 clean-$(1):

@@ -12,7 +12,8 @@ Stateful ALU Stage: Integration Notes
 The stage sits between the match unit on its north edge and the next stage of
 the pipe. The pass-through bus and the ring enter on the west edge and leave on
 the east edge, so a row of stages abuts west to east with the ring and the bus
-running straight through. The scan ports are on the south edge.
+running straight through. The scan ports are on the south edge, at the foot of
+the middle channel.
 
 The hand-off views of both levels are to be built by ``make`` from this
 repository. They are listed in the following table. So far the flow writes the

@@ -390,14 +390,14 @@ ring reset is never taken for the new access.
 6.1 Outline
 -----------
 
-The die is a rectangle of 403.92 x 280.80 um (1.44 to 1), set by the slices
+The die is a rectangle of 403.92 x 291.60 um (1.39 to 1), set by the slices
 and the strips and channels between them. The slices stand in two rows of four. The regions
 are listed in the following table.
 
 ==================  ===================  ===================================================
 Region              Size                 Contents
 ==================  ===================  ===================================================
-North strip         404 x 19.44 um       Input registers, hash unit, result collector,
+North strip         404 x 30.24 um       Input registers, hash unit, result collector,
                                          configuration agent, ring stop
 Slice               88.128 x 123.12 um   Slice master, all pins on its channel side
 Central channel     10.8 um high         Both ``salu_min4``, request repeaters
@@ -416,6 +416,13 @@ of M3 pitches wide, so a mirrored slice would put its M3 pins half a pitch off
 the top's tracks. Columns 1 and 3 therefore stand 18 nm (half an M3 pitch)
 east of their nominal place.
 
+The north strip was first 19.44 um high, as planned. Its registers, the hash
+unit and the collector then filled it to 83% and spread 60 um down the middle
+channel, and global routing did not converge, so it was raised to 30.24 um.
+The scan pins stand at the foot of the middle channel, with their port
+buffers, so that the scan wires from the slices can be repeated in the
+channel.
+
 6.2 Slice
 ---------
 
@@ -427,7 +434,9 @@ request pipeline and the interface. The pins of an SRAM lie on M4 along one
 42 um edge, so they leave straight into the column on M2 and M4. Pairs facing
 each other across an 8 um gap were tried first and failed global routing,
 because about 450 nets had to leave each gap on its few vertical tracks. The
-slice routes on M1 to M5, and its supply pins are on M5.
+slice routes on M1 to M5, and its supply pins are on M5. Its signal pins are
+on M3 alone, because routed M5 shapes came within 12 nm of M5 pins on the
+south edge, under the M5 spacing rule.
 
 6.3 Top wiring and layers
 -------------------------

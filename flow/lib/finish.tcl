@@ -50,12 +50,12 @@ utl::info FLW 200 "[file size $build/6_final.gds] bytes in $build/6_final.gds"
 # The rules hold one process corner, read into every timing corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+# The SPEF stays for flat timing across the levels.
 set spef $build/6_final.extracted.spef
 write_spef $spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
-file delete $spef
 
 report_stage 6_final 1
 report_paths 6_final

@@ -14,11 +14,12 @@ proc pin_location {pin} {
     return [lmap coordinate [$inst getLocation] {um $coordinate}]
 }
 
-# Points from the far end (x1, y1) back towards (x0, y0), at most one
-# trunk step apart, the near end itself left out
+# Points from the far end (x1, y1) back towards (x0, y0), the near end
+# itself left out. Steps count the routed (Manhattan) length, at most one
+# trunk step each.
 proc line_points {x0 y0 x1 y1} {
     global clock_trunk_step
-    set steps [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / $clock_trunk_step)))}]
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $clock_trunk_step)))}]
     set points {}
     for {set k 0} {$k < $steps} {incr k} {
         lappend points [list [expr {$x1 + ($x0 - $x1) * $k / double($steps)}] \

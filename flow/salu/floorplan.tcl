@@ -89,6 +89,13 @@ foreach patterns [list $passthru_west_cells $passthru_east_cells] side {west eas
     keep_in_region passthru_$side $cells $x0 $core_margin [expr {$x0 + $side_strip}] $strip_top
 }
 
+# The scan port buffers stay at the foot of the middle channel, beside their
+# pins. Placed freely, a buffer sat by the slice pin and drove 137 um of wire
+# to its port at 200 ps, and repair left that wire alone.
+set channel_x0 [expr {$side_strip + 2 * $slice_width + $column_channel + $m3_pitch / 2}]
+keep_in_region scan_ports {} $channel_x0 $core_margin [expr {$channel_x0 + $column_channel - $m3_pitch / 2}] \
+    [expr {$south_strip + 6.0}]
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
@@ -108,7 +115,11 @@ set_io_pin_constraint -pin_names [pins_of $pins_middle] -region top:[expr {$midd
 set_io_pin_constraint -pin_names [pins_of $pins_north] -region top:2.0-[expr {$width - 2.0}]
 set_io_pin_constraint -pin_names [pins_of $pins_west] -region left:2.0-[expr {$height - 2.0}]
 set_io_pin_constraint -pin_names [pins_of $pins_east] -region right:2.0-[expr {$height - 2.0}]
-set_io_pin_constraint -pin_names [pins_of $pins_south] -region bottom:[expr {$middle - 40.0}]-[expr {$middle + 40.0}]
+# The scan pins stand at the foot of the middle channel, where repeaters can
+# be placed on their way from the slices. Under a slice their wires crossed
+# it unrepeated and reached 240 ps of transition.
+set_io_pin_constraint -pin_names [pins_of $pins_south] \
+    -region bottom:[expr {$channel_x0 + 0.5}]-[expr {$channel_x0 + $column_channel - 0.5}]
 
 # ---------------------------------------------------------------------------
 # Taps and grid

@@ -19,7 +19,9 @@ proc macro_libs {corner} {
 # Strips and channels are multiples of 0.432 um across and 2.16 um up, so
 # every slice, mirrored or not, keeps its pins on the top's tracks.
 set slice_master      salu_row
-set north_strip       19.44
+# At 19.44 um the north strip was packed to 83% by its registers, the hash
+# unit and the collector, and spilled 60 um down the middle channel.
+set north_strip       30.24
 set south_strip       4.32
 set side_strip        8.208
 set column_channel    11.664
@@ -65,6 +67,7 @@ proc anchors {} {
 set region_ports {
     passthru_west {pt_in_ ring_in_ ring_rst_n}
     passthru_east {pt_out_ ring_out_}
+    scan_ports    {scan_}
 }
 
 # Pins by edge
@@ -108,14 +111,21 @@ set setup_margin      0
 set path_reports {
     cm_loop {-to [get_pins u_row*/cm_min*] -group_path_count 4}
 }
-set layer_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+# Over the slices M6 is the only horizontal layer, and global routing
+# starts it at 58% of its tracks (M7, of the same pitch, at 100%). With 0.3
+# taken off it as well, two rounds left 90,068 of overflow, nearly all on
+# M6 within 25 um of the central channel; with M6 whole and M7 at 0.1,
+# 6,208, of which 1,700 in the channel itself, where M4 gets 0.2.
+set layer_adjustment  {M2 0.5 M3 0.3 M4 0.2 M5 0.3 M6 0.0 M7 0.1}
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 set clock_trunk_buffer   BUFx16f_ASAP7_75t_L
 set clock_root_buffer    BUFx24_ASAP7_75t_L
-set clock_trunk_step     80.0
+# Steps of 80 um gave 117 to 146 ps of transition at the next buffer at SS,
+# against the clock limit of 60 ps.
+set clock_trunk_step     35.0
 set clock_bin_size       50.0
 set clock_tree_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tree_options   {-sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 15 -distance_between_buffers 50 -repair_clock_nets}
