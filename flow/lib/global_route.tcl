@@ -16,8 +16,26 @@ set_placement_padding -global -left 1 -right 1
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
+# A level may end with overflow that detailed routing is left to resolve
+# (GRT_OPTIONS=-allow_congestion, with its reason in the Makefile).
+set grt_options [expr {[info exists env(GRT_OPTIONS)] ? $env(GRT_OPTIONS) : ""}]
+set grt_iterations 30
+set incremental_options $grt_options
+if {[info exists env(GRT_ITERATIONS)] && $env(GRT_ITERATIONS) ne ""} {
+    set grt_iterations $env(GRT_ITERATIONS)
+    lappend incremental_options -congestion_iterations $grt_iterations
+}
+# The clock nets' non-default rules can go as well (GRT_CLOCK_RULES=default),
+# since the router otherwise restarts its rounds each time it drops one.
+if {[info exists env(GRT_CLOCK_RULES)] && $env(GRT_CLOCK_RULES) eq "default"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations $grt_iterations -verbose {*}$grt_options \
     -congestion_report_file $build/reports/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 
@@ -28,7 +46,8 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_design.rpt
+global_route -end_incremental {*}$incremental_options \
+    -congestion_report_file $build/reports/5_1_grt.congestion_design.rpt
 estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------
@@ -46,7 +65,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_timing.rpt
+global_route -end_incremental {*}$incremental_options \
+    -congestion_report_file $build/reports/5_1_grt.congestion_timing.rpt
 estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------
