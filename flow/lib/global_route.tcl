@@ -40,34 +40,38 @@ global_route -congestion_iterations $grt_iterations -verbose {*}$grt_options \
 estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------
-# Electrical repair
+# Repair on the global route
 # ---------------------------------------------------------------------------
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# Each net that repair changes is routed again at once. On a level left with
+# overflow every such route runs the congestion rounds again, so that level
+# skips this repair (GRT_REPAIR=none) and keeps the one after its tree.
+if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "none"} {
+    # Electrical repair
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$incremental_options \
-    -congestion_report_file $build/reports/5_1_grt.congestion_design.rpt
-estimate_parasitics -global_routing
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$incremental_options \
+        -congestion_report_file $build/reports/5_1_grt.congestion_design.rpt
+    estimate_parasitics -global_routing
 
-# ---------------------------------------------------------------------------
-# Setup and hold repair
-# ---------------------------------------------------------------------------
-# Extra hold margin of the listed clock pins, as after the tree
-if {[info exists hold_extra_margin]} {
-    foreach {pattern extra} $hold_extra_margin {
-        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] \
-            [get_pins -hierarchical $pattern]
+    # Setup and hold repair, with the extra hold margin of the listed clock
+    # pins as after the tree
+    if {[info exists hold_extra_margin]} {
+        foreach {pattern extra} $hold_extra_margin {
+            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] \
+                [get_pins -hierarchical $pattern]
+        }
     }
-}
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$incremental_options \
-    -congestion_report_file $build/reports/5_1_grt.congestion_timing.rpt
-estimate_parasitics -global_routing
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$incremental_options \
+        -congestion_report_file $build/reports/5_1_grt.congestion_timing.rpt
+    estimate_parasitics -global_routing
+}
 
 # ---------------------------------------------------------------------------
 # Antennas
