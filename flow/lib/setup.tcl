@@ -50,6 +50,13 @@ proc load_design {source {sdc ""}} {
     read_sdc $sdc
     set_dont_use $dont_use_cells
 
+    # A fanout bound for repair, where the level sets one. The SDC sets
+    # none, so sign-off does not judge it.
+    global max_fanout
+    if {[info exists max_fanout]} {
+        set_max_fanout $max_fanout [current_design]
+    }
+
     # A free scan_en switches only in shift mode, whose 10 ns period bounds
     # its setup; repair would otherwise size its tree for one core cycle.
     # That is ten core cycles and two ring cycles.

@@ -52,6 +52,9 @@ set pdn_macro_connect_args {}
 set place_density     0.62
 set place_options     {-routability_driven}
 set setup_margin      20
+# A net of 30 loads in the edge-6 result logic read 33 ps of transition
+# after placement and 110 ps once routed, so repair splits larger nets.
+set max_fanout        24
 set layer_adjustment  {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
 
 # Conservative-update loop, both halves
