@@ -418,7 +418,7 @@ east of their nominal place.
 
 The north strip was first 19.44 um high, as planned. Its registers, the hash
 unit and the collector then filled it to 83% and spread 60 um down the middle
-channel, and global routing did not converge, so it was raised to 30.24 um.
+channel, so it was raised to 30.24 um.
 The scan pins stand at the foot of the middle channel, with their port
 buffers, so that the scan wires from the slices can be repeated in the
 channel.

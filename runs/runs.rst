@@ -23,6 +23,11 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold  Overflow  DRC 
 6   51f05cf   salu_row    grt       -60.0       -4516.5     +5.8  0         \-    \-          ``slice_sram_stacks.rst``
 7   f5a215e   salu_row    final     +16.0       0           -1.4  0         4     2924.3      ``first_full_pass.rst``
 8   6f86d31   salu        cts       +0.5        0           -18.4 \-        \-    \-          ``first_full_pass.rst``
+9   \-        salu_row    cts       +2.4        0           -14.4 \-        \-    \-          ``second_full_pass.rst``
+10  815bd96   salu_row    final     +9.9        0           +1.7  0         0     2919.7      ``second_full_pass.rst``
+11  \-        salu        grt       +13.6       0           -4.8  90068     \-    \-          ``second_full_pass.rst``
+12  \-        salu        grt       +13.6       0           -4.8  6208      \-    \-          ``second_full_pass.rst``
+13  fcf447e   salu        grt       -12.8       -34.7       -26.7 2287      \-    6299.0      ``second_full_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -33,3 +38,13 @@ From run 6 on, timing is read with the clock tree propagated. Run 6 is the
 first slice with its SRAMs in edge stacks, before the minimum of the
 conservative update was registered in each row. Run 7 gives the figures of
 the whole sign-off run on the extracted slice, hold at FF.
+
+Run 9 is the slice's first clock tree of the second pass, with repeaters on
+every clock net; it was not routed. Run 10 gives the figures of the slice's
+whole sign-off run, hold at FF. Runs 11 and 12 are scratch copies of the top
+built on views of the slice after its tree, judged by two rounds of global
+routing (M6 at 0.3 and at 0.0) on one tree, with the north strip already at
+30.24 um; their timing is the flow's after that tree.
+Run 13 is the top on the routed slice's views: timing on the global route's
+parasitics, hold at FF, overflow after five rounds.
+

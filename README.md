@@ -19,58 +19,68 @@ once and placed eight times, and the top `salu`.
 ## Status
 
 The design is **not signed off**. The slice runs from RTL to GDS and views
-through the project's flow, and its whole `signoff run` has been made. It
-passes every check of `signoff` except four items, listed with their figures
-in `signoff/pending`: four M5 spacing markers beside two south pins, a hold
-miss of 1.4 ps at FF on three `cm_min` inputs, one pin at 105 ps of
-transition, and the figure record. Those want a small ECO of the routed slice,
-which has not been run.
+through the project's flow, and its whole `signoff run` gives SIGNOFF OPEN:
+every check passes but one, listed with its figure in `signoff/pending`.
+One net (a BUFx10 driving 30 pins of the edge-6 result logic) reaches 101 to
+110 ps of transition against 100 ps at 17 of its pins.
 
-The top is built through its clock tree on the slice's views (setup +0.5 ps
-at SS; 20 inputs miss hold at SS by up to 18.4 ps; 47 pins over 100 ps of
-transition), and its first global route was still removing overflow when
-these figures were taken. It has no GDS yet, so its whole `signoff run`, the
-flat timing across both levels, the four-state simulation of the gates and
-the top's layout targets have not been run (`runs/first_full_pass.rst`).
+The top is placed, stitched and clock-treed on the routed slice's views, and
+its global route ends with 2,287 of overflow that is left to detailed
+routing (`runs/second_full_pass.rst`). Its detailed routing took 31 minutes
+for its first pass on twelve threads and left 14,489 violations, and it was
+still running at the stop, so the top has no GDS. Its whole `signoff run`,
+the flat timing across both levels, the four-state run of the gates and the
+top's layout targets have not been run. On the global route's parasitics the
+top reads setup -12.8 ps at SS and hold -26.7 ps at FF, the latter on the
+slices' request inputs. The scan shift through every chain passes on the
+top's stitched netlist of this build with the slice's final netlist. The
+top's figures come from its build of commit `fcf447e`.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2).
 
 The slice figures come from the whole `signoff run signoff/salu_row.toml` on
-the build of commit `f5a215e` (RTL, constraints and flow of that commit, the
-route taking 69 minutes on eight threads). Bench, coverage and mutant
-figures come from the same run.
+the build of commit `815bd96` (RTL of the freeze, constraints and flow of
+that commit, the route taking 38 minutes on twelve threads). Commit
+`0da12af` bounds the slice's fanout for repair, which has been run through
+placement only. Bench,
+coverage and mutant figures come from the same run, and the layout targets
+from `make targets-salu_row floorplan-final-salu_row` on the same build.
 
 | Target (specification)                        | Limit            | Measured, slice                   | State  |
 |-----------------------------------------------|------------------|-----------------------------------|--------|
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +16.0 ps                          | met    |
-| Hold at SS, TT, FF                            | WNS >= 0         | +8.5, +4.1, -1.4 ps (3 endpoints) | open   |
-| Data transition, A0                           | 100 ps           | 105 ps on one pin                 | open   |
-| Clock transition                              | 60 ps            | 57.0 ps                           | met    |
-| Static IR drop, slice share                   | 0.5%             | 0.155% (1.08 mV)                  | met    |
-| DRC                                           | none             | 4 M5 spacing markers              | open   |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.9 ps                           | met    |
+| Hold at SS, TT, FF                            | WNS >= 0         | +15.7, +9.6, +1.7 ps              | met    |
+| Data transition, A0                           | 100 ps           | 110 ps on 17 pins of one net      | open   |
+| Clock transition                              | 60 ps            | 40.7 ps                           | met    |
+| Port registers from the mean clock arrival    | sign-off's bar   | 13.2 ps                           | met    |
+| Static IR drop, slice share                   | 0.5%             | 0.219% (1.54 mV)                  | met    |
+| DRC                                           | none             | none                              | met    |
 | LVS (metal traced to pins), antennas          | clean            | clean                             | met    |
 | Slice utilization                             | 54%              | 53.7%                             | met    |
-| SLVT share                                    | 28% of cells     | 1.0%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.98% (1,597 buffers)             | met    |
+| SLVT share                                    | 28% of cells     | 0.5%                              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.86% (1,542 buffers)             | met    |
 | Throughput, sustained workload                | 1000 per 1000 cycles | 1000                          | met    |
 | Latency, operand in to result out             | 12 cycles at most | 8 cycles                         | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                        | met    |
 | Mutants caught                                | 85%, 70% control | 86.7%, 95%                        | met    |
-| Cells placed                                  | about 22,000     | 22,963 (taps included)            | met    |
+| Cells placed                                  | about 22,000     | 22,900 (taps included)            | met    |
 
 Closed: the specification, interface and review table (with the four cases
 of the second plan review, findings 13 to 15 and finding 11); the reference
 model and the self-checking bench (ten runs); the RTL of both levels, frozen;
 constraints by mode; the flow to GDS with scan stitching, clock trees,
-routing, fill and the slice's views, run through at the slice; the scan shift
-simulation through every chain of both levels (stitched netlists); the
-project's own checks, each with a failing case (flat timing written and seen
-to fail, not yet run on routed levels); `make signoff`; CI with coverage.
+routing, fill and the slice's views, run through at the slice; the slice's
+whole sign-off run, recorded in `runs/signoff.csv`; the scan shift
+simulation through every chain of both levels (stitched netlists) and
+through the slice's final netlist; the project's own checks, each with a
+failing case; `make signoff`; CI with coverage.
 
-Open: the slice's four sign-off items above; the top's routing, GDS and whole
-sign-off run, with its items listed in `signoff/pending`; flat timing and the
-gate-level four-state run, which need the top's final netlist; the B0 ECO,
-which is not started.
+Open: the slice's one transition item above; the top's detailed routing,
+GDS and whole sign-off run, with its items listed in `signoff/pending`; the
+flat timing, the four-state run of the gates and the top's layout targets,
+which need its final netlist; the B0 ECO, which is not started. The ECO stage of the flow (`make LEVEL-eco`) is written but
+outside the build chain, because its detailed route restarts every net of
+the level.
 
 ## Required tools
 
@@ -92,7 +102,7 @@ scan stitching with its constraint, macro and supply checks, `signoff run
 on the stitched slice, the four-state simulation of the RTL, and every own
 check on its failing case in `tests/cases/` (turned SRAM, slice without cells,
 ring stop without reset, layout over its targets), each of which must fail
-there. It ends with a line `N passed, N failed` and takes about 21 minutes.
+there. It ends with a line `N passed, N failed` and takes about 18 minutes.
 
 ## Building
 
@@ -110,9 +120,9 @@ inputs changes.
 | `make scan-sim`       | Scan shift simulation through every chain of both levels         |
 | `make ci`             | The CI sequence                                                  |
 
-`THREADS` (default 8) is pinned, because the placer's and router's results
-depend on it. On eight threads the slice takes about 90 minutes to GDS, 69 of
-them in detailed routing.
+`THREADS` (default 8) and `ROUTE_THREADS` (default 12, for detailed routing)
+are pinned, because the placer's and router's results depend on them. The
+slice takes about an hour to GDS, 38 minutes of it in detailed routing.
 
 ## Repository
 
