@@ -151,9 +151,10 @@ final netlist (chains 0 to 8 of 2,579 to 2,580 flops, chain 9 of 198).
   worst path a request register in the north strip reaches
   ``u_row3/req_instr[6]`` through one delay cell and an inverter in 72.7 ps
   at FF, against the slice's own hold time of 91.2 ps at that pin, and the
-  clocks of both ends differ by 0.5 ps. The long wire down to the channel is
-  faster on the global route's layers than on the placement estimate, which
-  the repair after the tree used. A global route with the clock nets held to
+  clocks of both ends differ by 0.5 ps. The likely cause, not measured, is
+  that the long wire down to the channel is faster on the global route's
+  layers than on the placement estimate, which the repair after the tree
+  used. A global route with the clock nets held to
   M5 to M7 read worse (hold -20.9 ps at FF and -13.7 ps at SS, setup -37.3
   ps at SS), so the clock layers are not the cause. Hold margin at the slice
   inputs in the repair after the tree is the change to judge next.
