@@ -46,12 +46,14 @@ Stage      SS setup    FF hold     Overflow    Hold buffers  Time
 
 Detailed routing took 38 minutes on twelve threads: 4,573 violations after
 the first pass, then 844 and 705, and none after the 18th. A first start of
-the same route on eight threads was stopped by mistake at 54 minutes with one
-violation left.
+the same route on eight threads was stopped at 54 minutes with one violation
+left, by a command meant for a scratch run.
 
-The whole ``signoff run signoff/salu_row.toml --record`` passed every check
-but one: 17 pins of one net reach 101 to 110 ps against 100 ps, at every
-corner and in both modes. The net is driven by ``place6799`` (BUFx10) and has
+The whole ``signoff run signoff/salu_row.toml --record`` failed on one check
+of the design and on three pending rows (drc, slack, record) under which
+nothing failed any more. With those rows removed, a second whole run gave
+SIGNOFF OPEN with the one check open: 17 pins of one net reach 101 to 110 ps
+against 100 ps, at every corner and in both modes. The net is driven by ``place6799`` (BUFx10) and has
 30 loads in the edge-6 result logic; the flow read 33 ps on it before
 routing. Setup is +9.9 ps and hold +1.7 ps at their worst corners. The
 project's own checks on the finished slice: utilization 53.7%, 1,542 hold
@@ -66,8 +68,9 @@ and transition on extracted parasitics of the routed database, legalizes
 only new and resized cells, and reroutes the nets that they touch. On the
 slice it added 411 hold buffers and 24 buffers on 17 nets, and marked 863
 nets for rerouting. Detailed routing then routed every net again from new
-guides and found 269,369 violations after its first pass, against 4,573 in
-the stage's own route, so it was stopped. The stage stays outside the build
+guides and counted 269,369 violations half-way through its first pass,
+against 4,573 after the whole first pass of the stage's own route, so it was
+stopped. The stage stays outside the build
 chain until its routing keeps the untouched nets.
 
 3 Top congestion
