@@ -142,6 +142,12 @@ gates and the top's layout targets were not run. The scan shift through
 every chain passes on this build's stitched top netlist with the slice's
 final netlist (chains 0 to 8 of 2,579 to 2,580 flops, chain 9 of 198).
 
+The global-route script gained the top's options (overflow allowed, rounds,
+clock rules, no repair) after the slice had been routed. The slice sets none
+of them and its stage runs the same commands, so its signature was renewed
+by hand twice and its routed database kept; a clean ``make signoff``
+rebuilds the slice with the new script.
+
 5 Not run or left open
 ======================
 
