@@ -136,8 +136,8 @@ routing.
 
 Detailed routing then started on twelve threads. Its first pass took 31
 minutes and left 14,489 violations (the slice's first pass left 4,573 in 6.5
-minutes), and the route was still running at the stop, so the top has no
-GDS from this pass. Its sign-off run, flat timing, the four-state run of the
+minutes), its second 34 minutes and 2,471 violations, and the route was
+still running at the stop, so the top has no GDS from this pass. Its sign-off run, flat timing, the four-state run of the
 gates and the top's layout targets were not run. The scan shift through
 every chain passes on this build's stitched top netlist with the slice's
 final netlist (chains 0 to 8 of 2,579 to 2,580 flops, chain 9 of 198).
@@ -165,6 +165,11 @@ rebuilds the slice with the new script.
   layers than on the placement estimate, which the repair after the tree
   used. A global route with the clock nets held to
   M5 to M7 read worse (hold -20.9 ps at FF and -13.7 ps at SS, setup -37.3
-  ps at SS), so the clock layers are not the cause. Hold margin at the slice
-  inputs in the repair after the tree is the change to judge next.
+  ps at SS), so the clock layers are not the cause. On a scratch copy, 30 ps
+  of extra hold uncertainty on the slices' clock pins in the repair after
+  the tree added only 56 hold buffers (2,397 against 2,341), and the global
+  route then read hold -29.7 ps at FF at ``u_row2/req_timestamp[6]``: that
+  uncertainty does not reach the checks at the slices' inputs. A hold margin
+  that does, or a placement estimate nearer the routed wires, is still to be
+  found.
 * Whether detailed routing clears the top's overflow, and in how long.
