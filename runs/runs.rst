@@ -28,6 +28,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold  Overflow  DRC 
 11  \-        salu        grt       +13.6       0           -4.8  90068     \-    \-          ``second_full_pass.rst``
 12  \-        salu        grt       +13.6       0           -4.8  6208      \-    \-          ``second_full_pass.rst``
 13  fcf447e   salu        grt       -12.8       -34.7       -26.7 2287      \-    6299.0      ``second_full_pass.rst``
+14  fcf447e   salu        route     \-          \-          \-    2287      0     6299.0      ``second_full_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -46,5 +47,7 @@ built on views of the slice after its tree, judged by two rounds of global
 routing (M6 at 0.3 and at 0.0) on one tree, with the north strip already at
 30.24 um; their timing is the flow's after that tree.
 Run 13 is the top on the routed slice's views: timing on the global route's
-parasitics, hold at FF, overflow after five rounds.
+parasitics, hold at FF, overflow after five rounds. Run 14 is its detailed
+route, with the router's own violation count; its final stage did not end in
+the session.
 

@@ -138,8 +138,10 @@ Detailed routing then started on twelve threads. Its first pass took 31
 minutes and left 14,489 violations (the slice's first pass left 4,573 in 6.5
 minutes), its second 34 minutes and 2,471 violations, the third 1,910 in 9
 minutes and the fourth 44. After 16 passes and 101 minutes 13 violations
-were left (25, 17 and 13 in the last three), and the route was still running
-at the stop, so the top has no GDS from this pass. Its sign-off run, flat timing, the four-state run of the
+were left, and the route ended clean after 28 passes in 109 minutes, with a
+peak of 30 GB. The final stage (fill, GDS with the slices merged,
+extraction) was still running at the stop, so the top has no GDS from this
+pass. Its sign-off run, flat timing, the four-state run of the
 gates and the top's layout targets were not run. The scan shift through
 every chain passes on this build's stitched top netlist with the slice's
 final netlist (chains 0 to 8 of 2,579 to 2,580 flops, chain 9 of 198).
@@ -174,5 +176,5 @@ rebuilds the slice with the new script.
   uncertainty does not reach the checks at the slices' inputs. A hold margin
   that does, or a placement estimate nearer the routed wires, is still to be
   found.
-* Whether detailed routing ends the top's last violations, and in how long.
-  At this pace a top build from the floorplan takes about three hours.
+* The top's final stage, GDS and every check on them. A top build from the
+  floorplan takes about three hours at this pace.

@@ -27,9 +27,10 @@ One net (a BUFx10 driving 30 pins of the edge-6 result logic) reaches 101 to
 The top is placed, stitched and clock-treed on the routed slice's views, and
 its global route ends with 2,287 of overflow that is left to detailed
 routing (`runs/second_full_pass.rst`). Its detailed routing on twelve threads
-left 14,489 violations after its first pass (31 minutes), 2,471 after its
-second (34 minutes) and 13 after its 16th (101 minutes in all). It was still
-running at the stop, so the top has no GDS. Its whole `signoff run`,
+left 14,489 violations after its first pass (31 minutes) and 2,471 after its
+second (34 minutes), and ended clean after 28 passes in 109 minutes (30 GB).
+The final stage (fill, GDS with the slices merged, extraction) was still
+running at the stop, so the top has no GDS from this session. Its whole `signoff run`,
 the flat timing across both levels, the four-state run of the gates and the
 top's layout targets have not been run. On the global route's parasitics the
 top reads setup -12.8 ps at SS and hold -26.7 ps at FF, the latter on the
