@@ -29,7 +29,8 @@ proc line_points {x0 y0 x1 y1} {
 }
 
 # One placed buffer in front of the loads. The tool appends a number to
-# the name, so the name made is returned.
+# the name, so the name made is returned. Nets take a name of their own,
+# since a buffer and a net of one name break the Verilog netlist.
 proc place_buffer {net loads point name {cell ""}} {
     global clock_trunk_buffer placed_buffers
     if {$cell eq ""} {
@@ -37,7 +38,7 @@ proc place_buffer {net loads point name {cell ""}} {
     }
     set options [expr {[llength $loads] > 1 ? [list -net $net] : {}}]
     set buffer [get_full_name [insert_buffer {*}$options -load_pins $loads \
-        -buffer_cell $cell -location $point -buffer_name $name -net_name $name]]
+        -buffer_cell $cell -location $point -buffer_name $name -net_name ${name}_net]]
     lappend placed_buffers $buffer
     return $buffer
 }
@@ -448,7 +449,7 @@ proc delay_group {loads sinks target name} {
     set location [pin_location [lindex $loads 0]]
     while {$target - $arrival > max($clock_balance_margin, $step / 2)} {
         set buffer [get_full_name [insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer \
-            -location $location -buffer_name $name -net_name $name]]
+            -location $location -buffer_name $name -net_name ${name}_net]]
         set loads [get_pins $buffer/A]
         set before $arrival
         set arrival [mean_arrival $sinks]
