@@ -140,10 +140,22 @@ minutes), its second 34 minutes and 2,471 violations, the third 1,910 in 9
 minutes and the fourth 44. After 16 passes and 101 minutes 13 violations
 were left, and the route ended clean after 28 passes in 109 minutes, with a
 peak of 30 GB. The final stage (fill, GDS with the slices merged,
-extraction) was still running at the stop, so the top has no GDS from this
-pass. Its sign-off run, flat timing, the four-state run of the
-gates and the top's layout targets were not run. The scan shift through
-every chain passes on this build's stitched top netlist with the slice's
+extraction) then wrote the top's GDS (``salu_routed.png``) and its
+extracted timing: setup -115.2 ps at SS, hold -87.4, -66.4 and -71.4 ps at
+SS, TT and FF (23,834 ps in all at SS). These figures were read at the end
+of the session and not traced.
+
+The top's sign-off run was not made. Of the own checks on the final
+databases, the top's layout targets pass (channels 10.8 to 11.7 um, SLVT 6.6% of cells,
+hold buffers 3.76% of the cell area). The four-state run of the gates did
+not compile: the top's clock script had given buffers and nets one name
+(``ring_trunk56613`` and others), which the script now avoids. Flat timing
+ran in ``func`` at SS and FF: the CMADD loop across both levels meets
+(+84.7 ps at SS, +473.4 ps at FF), and it fails on 354 drivers without
+parasitics (clock nets such as ``clk_branch_east56482``, likely the same
+names), setup -17.6 ps and hold -56.3 ps at SS, and 88.2 ps between the
+levels' mean clock arrivals at SS (82.0 ps at FF) against 30 ps. The
+``shift`` runs were not made. The scan shift through every chain passes on this build's stitched top netlist with the slice's
 final netlist (chains 0 to 8 of 2,579 to 2,580 flops, chain 9 of 198).
 
 The global-route script gained the top's options (overflow allowed, rounds,
@@ -176,5 +188,7 @@ rebuilds the slice with the new script.
   uncertainty does not reach the checks at the slices' inputs. A hold margin
   that does, or a placement estimate nearer the routed wires, is still to be
   found.
-* The top's final stage, GDS and every check on them. A top build from the
-  floorplan takes about three hours at this pace.
+* The top's sign-off run, its timing misses after extraction, the flat
+  timing's missing parasitics and the offset between the levels' clock
+  arrivals. A top build from the floorplan takes about three hours at this
+  pace.

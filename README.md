@@ -16,6 +16,8 @@ once and placed eight times, and the top `salu`.
 
 ![Placed top: eight slices in two rows of four, the north strip and the channels between them](runs/salu_placed.png)
 
+![Routed top: the build of commit fcf447e](runs/salu_routed.png)
+
 ## Status
 
 The design is **not signed off**. The slice runs from RTL to GDS and views
@@ -29,10 +31,14 @@ its global route ends with 2,287 of overflow that is left to detailed
 routing (`runs/second_full_pass.rst`). Its detailed routing on twelve threads
 left 14,489 violations after its first pass (31 minutes) and 2,471 after its
 second (34 minutes), and ended clean after 28 passes in 109 minutes (30 GB).
-The final stage (fill, GDS with the slices merged, extraction) was still
-running at the stop, so the top has no GDS from this session. Its whole `signoff run`,
-the flat timing across both levels, the four-state run of the gates and the
-top's layout targets have not been run. On the global route's parasitics the
+The final stage then wrote its GDS with the slices merged, at the end of the
+session, and its extracted timing misses: setup -115.2 ps at SS, hold -87.4
+ps at SS and -71.4 ps at FF. Its whole `signoff run` has not been made. Its layout targets pass; flat
+timing in `func` at SS and FF shows the conservative-update loop met across
+both levels (+84.7 ps at SS) and fails on missing parasitics, setup, hold
+and an 88 ps offset between the levels' clock arrivals; the four-state run
+of the gates did not compile (buffers and nets of one name, fixed in the
+clock script since). On the global route's parasitics the
 top reads setup -12.8 ps at SS and hold -26.7 ps at FF, the latter on the
 slices' request inputs. The scan shift through every chain passes on the
 top's stitched netlist of this build with the slice's final netlist. The
@@ -77,10 +83,10 @@ simulation through every chain of both levels (stitched netlists) and
 through the slice's final netlist; the project's own checks, each with a
 failing case; `make signoff`; CI with coverage.
 
-Open: the slice's one transition item above; the top's detailed routing,
-GDS and whole sign-off run, with its items listed in `signoff/pending`; the
-flat timing, the four-state run of the gates and the top's layout targets,
-which need its final netlist; the B0 ECO, which is not started. The ECO stage of the flow (`make LEVEL-eco`) is written but
+Open: the slice's one transition item above; the top's timing after
+extraction and its whole sign-off run, with its items listed in
+`signoff/pending`; the flat timing and the four-state run of the gates; the
+B0 ECO, which is not started. The ECO stage of the flow (`make LEVEL-eco`) is written but
 outside the build chain, because its detailed route restarts every net of
 the level.
 
