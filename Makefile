@@ -47,12 +47,13 @@ salu_KEEP           := salu_min4 salu_hash
 # there, over the slices beside the central channel. The top's global route
 # stops after five rounds and leaves the rest to detailed routing, which has
 # every track. Its clock nets keep the default rule, since the router
-# restarted its rounds for each rule that it dropped, and it keeps the repair
-# after its tree (see flow/lib/global_route.tcl).
+# restarted its rounds for each rule that it dropped. Its repair on the
+# route's parasitics, after the clock balance of flow/salu/balance.tcl, is
+# followed by a whole new route (see flow/lib/global_route.tcl).
 salu_GRT_OPTIONS     := -allow_congestion
 salu_GRT_ITERATIONS  := 5
 salu_GRT_CLOCK_RULES := default
-salu_GRT_REPAIR      := none
+salu_GRT_REPAIR      := reroute
 
 salu_row_SDC ?= $(SDC_DIR)/salu_row.func.sdc
 salu_SDC     ?= $(SDC_DIR)/salu.func.sdc
@@ -137,14 +138,14 @@ $(BUILD)/$(1)/3_3_stitch.odb: $(BUILD)/$(1)/sig/stitch.sig
 
 $(BUILD)/$(1)/sig/cts.sig: $(BUILD)/$(1)/3_3_stitch.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/3_3_stitch.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
-	    flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl,$(1) $(THREADS) $(REPAIR_CORNERS) $(SDC_VARS))
+	    flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_procs.tcl),$(1) $(THREADS) $(REPAIR_CORNERS) $(SDC_VARS))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/sig/cts.sig
 	$$(call openroad_stage,$(1),cts.tcl,4_cts,$(REPAIR_CORNERS))
 
 $(BUILD)/$(1)/sig/grt.sig: $(BUILD)/$(1)/4_cts.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/4_cts.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
-	    flow/lib/global_route.tcl flow/$(1)/setup.tcl,$(1) $(THREADS) $(REPAIR_CORNERS) $(SDC_VARS)$$(if \
+	    flow/lib/global_route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/clock_procs.tcl flow/$(1)/balance.tcl),$(1) $(THREADS) $(REPAIR_CORNERS) $(SDC_VARS)$$(if \
 	    $$($(1)_GRT_OPTIONS)$$($(1)_GRT_ITERATIONS)$$($(1)_GRT_CLOCK_RULES)$$($(1)_GRT_REPAIR), \
 	    GRT_OPTIONS=$$($(1)_GRT_OPTIONS) GRT_ITERATIONS=$$($(1)_GRT_ITERATIONS) \
 	    GRT_CLOCK_RULES=$$($(1)_GRT_CLOCK_RULES) GRT_REPAIR=$$($(1)_GRT_REPAIR)))

@@ -35,17 +35,54 @@ if {[info exists env(GRT_CLOCK_RULES)] && $env(GRT_CLOCK_RULES) eq "default"} {
     }
 }
 pin_access
-global_route -congestion_iterations $grt_iterations -verbose {*}$grt_options \
-    -congestion_report_file $build/reports/5_1_grt.congestion.rpt
-estimate_parasitics -global_routing
+# A route after edits in the same session leaves the estimator with nets
+# marked invalid, and the next repair stops on them (EST-0104); the
+# placement estimate clears that state before the route's own.
+proc route_all {} {
+    global grt_iterations grt_options build
+    global_route -congestion_iterations $grt_iterations -verbose {*}$grt_options \
+        -congestion_report_file $build/reports/5_1_grt.congestion.rpt
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+route_all
 
 # ---------------------------------------------------------------------------
 # Repair on the global route
 # ---------------------------------------------------------------------------
 # Each net that repair changes is routed again at once. On a level left with
-# overflow every such route runs the congestion rounds again, so that level
-# skips this repair (GRT_REPAIR=none) and keeps the one after its tree.
-if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "none"} {
+# overflow every such route runs the congestion rounds again (16 minutes
+# without progress on the top), so that such a level either skips this
+# repair (GRT_REPAIR=none) or repairs on the first route's parasitics and
+# then routes the whole level again (GRT_REPAIR=reroute, about five minutes
+# a route on the top). In that mode the level's clock balance script, if it
+# names one, runs first, and the level is routed again after it.
+set grt_repair [expr {[info exists env(GRT_REPAIR)] ? $env(GRT_REPAIR) : ""}]
+proc hold_margins {} {
+    global hold_extra_margin
+    if {[info exists hold_extra_margin]} {
+        foreach {pattern extra} $hold_extra_margin {
+            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] \
+                [get_pins -hierarchical $pattern]
+        }
+    }
+}
+if {$grt_repair eq "reroute"} {
+    if {[info exists grt_balance_script]} {
+        source $grt_balance_script
+        if {$changed > 0} {
+            detailed_placement
+            route_all
+            clock_offset
+        }
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    hold_margins
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    detailed_placement
+    route_all
+} elseif {$grt_repair ne "none"} {
     # Electrical repair
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
@@ -57,12 +94,7 @@ if {![info exists env(GRT_REPAIR)] || $env(GRT_REPAIR) ne "none"} {
 
     # Setup and hold repair, with the extra hold margin of the listed clock
     # pins as after the tree
-    if {[info exists hold_extra_margin]} {
-        foreach {pattern extra} $hold_extra_margin {
-            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] \
-                [get_pins -hierarchical $pattern]
-        }
-    }
+    hold_margins
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
 

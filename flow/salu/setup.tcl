@@ -160,6 +160,8 @@ set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Global route
 # ---------------------------------------------------------------------------
 set grt_setup_margin  5
+# Clock balance on the first route's parasitics (GRT_REPAIR=reroute)
+set grt_balance_script flow/salu/balance.tcl
 
 # ---------------------------------------------------------------------------
 # Finish

@@ -1,0 +1,114 @@
+# ===========================================================================
+# balance.tcl : stage top clock balance on the global route's parasitics
+# ===========================================================================
+# Sourced by the global route stage after its first route (GRT_REPAIR=
+# reroute). The tree was balanced after CTS on the placement estimate, which
+# counts each clock wire at its straight length on M5. The global route then
+# took both branches from the junction to the slice groups out of the row
+# channel with detours of 30 to 45 um, and at FF the slices' clock pins read
+# 52 ps later than the estimate against 19 ps for the top's registers
+# (build of commit fcf447e): 33 ps of hold lost on every path into the
+# slices. Here the top's registers are balanced again to the slices'
+# registers on the route's parasitics, by taking delay buffers out of the
+# trunk or putting them in front of the register branch. The caller routes
+# again.
+
+source flow/salu/clock_procs.tcl
+set block [ord::get_db_block]
+set slice_insertion [slice_view_insertion]
+
+# Mean late arrival at the slices' clock pins in ps
+proc slice_pin_arrival {} {
+    global slice_master
+    set total 0.0
+    set pins [lmap inst [insts_of_master $slice_master] {sta_pin [$inst findITerm clk]}]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Delay of a buffer from input to output, late rise, in ps
+proc buffer_delay {inst} {
+    set name [$inst getName]
+    return [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
+        - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+# A buffer taken out: its loads move to its input net.
+proc take_out_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# A chain of count delay buffers in front of one load pin
+proc put_in_chain {load count name} {
+    global clock_delay_buffer
+    set location [pin_location $load]
+    set loads $load
+    for {set k 0} {$k < $count} {incr k} {
+        set buffer [get_full_name [insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer \
+            -location $location -buffer_name $name -net_name ${name}_net]]
+        set loads [get_pins $buffer/A]
+    }
+}
+
+proc clock_offset {} {
+    global block slice_insertion
+    set branch [lindex [insts_named clk_registers_root*] 0]
+    if {$branch eq ""} {
+        utl::error FLW 170 "no register branch buffer clk_registers_root*"
+    }
+    set registers [register_sinks [[$branch findITerm Y] getNet]]
+    set slices [slice_pin_arrival]
+    set mean [mean_arrival $registers]
+    utl::info FLW 171 [format "slice pins %.1f + %.1f ps, registers %.1f ps: slices %+.1f ps" \
+        $slices $slice_insertion $mean [expr {$slices + $slice_insertion - $mean}]]
+    return [list [expr {$slices + $slice_insertion - $mean}] $branch]
+}
+
+lassign [clock_offset] offset branch
+
+# One step is the mean delay of the delay buffers already in the tree.
+set delays [lmap inst [concat [insts_named clk_trunk_delay*] [insts_named clk_branch_delay*]] {buffer_delay $inst}]
+set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 12.0}]
+utl::info FLW 172 [format "delay step %.1f ps from %d buffers" $step [llength $delays]]
+
+set changed 0
+if {$offset > 2 * $clock_balance_margin} {
+    # The slices are late: trunk delay first, then register delay.
+    set left $offset
+    foreach inst [insts_named clk_trunk_delay*] {
+        if {$left < $step / 2} {
+            break
+        }
+        set delay [buffer_delay $inst]
+        utl::info FLW 173 [format "trunk delay buffer %s out, %.1f ps" [$inst getName] $delay]
+        take_out_buffer $inst
+        set left [expr {$left - $delay}]
+        incr changed
+    }
+    set count [expr {int(round($left / $step))}]
+    if {$count > 0} {
+        put_in_chain [get_pins [$branch getName]/A] $count clk_branch_delay
+        utl::info FLW 174 "$count delay buffers in front of the register branch"
+        incr changed $count
+    }
+} elseif {$offset < -2 * $clock_balance_margin} {
+    # The registers are late: delay in front of the junction.
+    set junction [lindex [insts_named clk_junction*] 0]
+    set count [expr {int(round(-$offset / $step))}]
+    put_in_chain [get_pins [$junction getName]/A] $count clk_trunk_delay
+    utl::info FLW 175 "$count delay buffers in front of the trunk junction"
+    incr changed $count
+}
+utl::info FLW 176 "clock balance on the global route: $changed buffers taken out or put in"
