@@ -50,13 +50,16 @@ route_all
 # ---------------------------------------------------------------------------
 # Repair on the global route
 # ---------------------------------------------------------------------------
-# Each net that repair changes is routed again at once. On a level left with
-# overflow every such route runs the congestion rounds again (16 minutes
-# without progress on the top), so that such a level either skips this
-# repair (GRT_REPAIR=none) or repairs on the first route's parasitics and
-# then routes the whole level again (GRT_REPAIR=reroute, about five minutes
-# a route on the top). In that mode the level's clock balance script, if it
-# names one, runs first, and the level is routed again after it.
+# With the route's own parasitics, each net that repair changes is routed
+# again at once. On a level left with overflow every such route runs the
+# congestion rounds again (16 minutes without progress on the top), so that
+# such a level either skips this repair (GRT_REPAIR=none) or repairs on the
+# route's parasitics read back as SPEF and then routes the whole level again
+# (GRT_REPAIR=reroute, about six minutes a route on the top). There the
+# estimator works from placement, so only the nets that repair changes take
+# the placement estimate, and none is routed until the new route. In that
+# mode the level's clock balance script, if it names one, runs first, and
+# the level is routed again after it.
 set grt_repair [expr {[info exists env(GRT_REPAIR)] ? $env(GRT_REPAIR) : ""}]
 proc hold_margins {} {
     global hold_extra_margin
@@ -65,6 +68,21 @@ proc hold_margins {} {
             set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] \
                 [get_pins -hierarchical $pattern]
         }
+    }
+}
+proc route_parasitics_fixed {} {
+    global build corners
+    set base $build/5_1_grt.route
+    estimate_parasitics -global_routing -spef_file $base.spef
+    estimate_parasitics -placement
+    # One file a corner, named after the corner
+    foreach corner $corners {
+        set spef ${base}_$corner.spef
+        if {![file exists $spef]} {
+            utl::error FLW 191 "no route parasitics for $corner: [glob -nocomplain ${base}*]"
+        }
+        read_spef -corner $corner $spef
+        file delete $spef
     }
 }
 if {$grt_repair eq "reroute"} {
@@ -76,6 +94,7 @@ if {$grt_repair eq "reroute"} {
             clock_offset
         }
     }
+    route_parasitics_fixed
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     hold_margins
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose

@@ -84,6 +84,54 @@ set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $dela
 utl::info FLW 172 [format "delay step %.1f ps from %d buffers" $step [llength $delays]]
 
 set changed 0
+
+# ---------------------------------------------------------------------------
+# Register groups
+# ---------------------------------------------------------------------------
+# Each load of the register branch (a zone's spine feed or a gate's chain)
+# is delayed to the latest of them, as after the tree; the port registers
+# of the passthrough and ring stop sit at the die's edges, at the ends of
+# the longest chains.
+set root_net [[$branch findITerm Y] getNet]
+set registers_before [mean_arrival [register_sinks $root_net]]
+set groups {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set sinks [register_sinks [$output getNet]]
+    if {[llength $sinks]} {
+        lappend groups [sta_pin $iterm] $sinks [mean_arrival $sinks]
+    }
+}
+set latest [tcl::mathfunc::max {*}[lmap {pin sinks mean} $groups {set mean}]]
+set total 0.0
+set count 0
+foreach {pin sinks mean} $groups {
+    set delays [expr {int(round(($latest - $mean) / $step))}]
+    if {$latest - $mean <= 2 * $clock_balance_margin} {
+        set delays 0
+    }
+    utl::info FLW 177 [format "%-40s %4d registers %7.1f ps, %d delay buffers" \
+        [get_full_name $pin] [llength $sinks] $mean $delays]
+    if {$delays > 0} {
+        put_in_chain $pin $delays clk_group_delay
+        incr changed $delays
+    }
+    set total [expr {$total + [llength $sinks] * ($mean + $delays * $step)}]
+    incr count [llength $sinks]
+}
+# The registers' mean as it will read after the delays
+set offset [expr {$offset - ($total / $count - $registers_before)}]
+utl::info FLW 178 [format "slices %+.1f ps against the registers once their groups are delayed" $offset]
+
+# ---------------------------------------------------------------------------
+# Slices against registers
+# ---------------------------------------------------------------------------
 if {$offset > 2 * $clock_balance_margin} {
     # The slices are late: trunk delay first, then register delay.
     set left $offset
