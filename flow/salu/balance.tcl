@@ -108,7 +108,18 @@ foreach iterm [$root_net getITerms] {
         lappend groups [sta_pin $iterm] $sinks [mean_arrival $sinks]
     }
 }
-set latest [tcl::mathfunc::max {*}[lmap {pin sinks mean} $groups {set mean}]]
+# The target is the latest group of eight registers or more, so that one
+# late register does not delay the rest.
+set latest [tcl::mathfunc::max {*}[lmap {pin sinks mean} $groups {
+    expr {[llength $sinks] >= 8 ? $mean : 0.0}
+}]]
+set trunk_delays [lmap inst [insts_named clk_trunk_delay*] {list $inst [buffer_delay $inst]}]
+
+# Measured. With the route as the estimator's source every inserted buffer
+# would be routed at once through the congestion rounds; from here on the
+# estimator works from placement, and the caller routes again.
+estimate_parasitics -placement
+
 set total 0.0
 set count 0
 foreach {pin sinks mean} $groups {
@@ -135,11 +146,11 @@ utl::info FLW 178 [format "slices %+.1f ps against the registers once their grou
 if {$offset > 2 * $clock_balance_margin} {
     # The slices are late: trunk delay first, then register delay.
     set left $offset
-    foreach inst [insts_named clk_trunk_delay*] {
+    foreach pair $trunk_delays {
+        lassign $pair inst delay
         if {$left < $step / 2} {
             break
         }
-        set delay [buffer_delay $inst]
         utl::info FLW 173 [format "trunk delay buffer %s out, %.1f ps" [$inst getName] $delay]
         take_out_buffer $inst
         set left [expr {$left - $delay}]
