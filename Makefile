@@ -54,6 +54,10 @@ salu_GRT_OPTIONS     := -allow_congestion
 salu_GRT_ITERATIONS  := 5
 salu_GRT_CLOCK_RULES := default
 salu_GRT_REPAIR      := reroute
+# Hold is repaired on the route with 5 ps more than after the tree (5 ps),
+# for the change from the global route to the extracted wires, which has
+# not been measured on this level yet.
+salu_GRT_HOLD_MARGIN := 10
 
 salu_row_SDC ?= $(SDC_DIR)/salu_row.func.sdc
 salu_SDC     ?= $(SDC_DIR)/salu.func.sdc
@@ -148,12 +152,14 @@ $(BUILD)/$(1)/sig/grt.sig: $(BUILD)/$(1)/4_cts.odb FORCE
 	    flow/lib/global_route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/clock_procs.tcl flow/$(1)/balance.tcl),$(1) $(THREADS) $(REPAIR_CORNERS) $(SDC_VARS)$$(if \
 	    $$($(1)_GRT_OPTIONS)$$($(1)_GRT_ITERATIONS)$$($(1)_GRT_CLOCK_RULES)$$($(1)_GRT_REPAIR), \
 	    GRT_OPTIONS=$$($(1)_GRT_OPTIONS) GRT_ITERATIONS=$$($(1)_GRT_ITERATIONS) \
-	    GRT_CLOCK_RULES=$$($(1)_GRT_CLOCK_RULES) GRT_REPAIR=$$($(1)_GRT_REPAIR)))
+	    GRT_CLOCK_RULES=$$($(1)_GRT_CLOCK_RULES) GRT_REPAIR=$$($(1)_GRT_REPAIR) \
+	    GRT_HOLD_MARGIN=$$($(1)_GRT_HOLD_MARGIN)))
 
 $(BUILD)/$(1)/5_1_grt.odb: export GRT_OPTIONS = $$($(1)_GRT_OPTIONS)
 $(BUILD)/$(1)/5_1_grt.odb: export GRT_ITERATIONS = $$($(1)_GRT_ITERATIONS)
 $(BUILD)/$(1)/5_1_grt.odb: export GRT_CLOCK_RULES = $$($(1)_GRT_CLOCK_RULES)
 $(BUILD)/$(1)/5_1_grt.odb: export GRT_REPAIR = $$($(1)_GRT_REPAIR)
+$(BUILD)/$(1)/5_1_grt.odb: export GRT_HOLD_MARGIN = $$($(1)_GRT_HOLD_MARGIN)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/sig/grt.sig
 	$$(call openroad_stage,$(1),global_route.tcl,5_1_grt,$(REPAIR_CORNERS))
 

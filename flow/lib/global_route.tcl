@@ -98,7 +98,10 @@ if {$grt_repair eq "reroute"} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     hold_margins
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    # GRT_HOLD_MARGIN, where the level sets one, replaces the margin after
+    # the tree.
+    repair_timing -hold -verbose -hold_margin \
+        [expr {[info exists env(GRT_HOLD_MARGIN)] && $env(GRT_HOLD_MARGIN) ne "" ? $env(GRT_HOLD_MARGIN) : $hold_margin}]
     detailed_placement
     route_all
 } elseif {$grt_repair ne "none"} {
