@@ -47,13 +47,14 @@ salu_KEEP           := salu_min4 salu_hash
 # there, over the slices beside the central channel. The top's global route
 # stops after five rounds and leaves the rest to detailed routing, which has
 # every track. Its clock nets keep the default rule, since the router
-# restarted its rounds for each rule that it dropped. Its repair on the
-# route's parasitics, after the clock balance of flow/salu/balance.tcl, is
-# followed by a whole new route (see flow/lib/global_route.tcl).
+# restarted its rounds for each rule that it dropped. It repairs on the
+# route's parasitics read back as SPEF, after the clock balance of
+# flow/salu/balance.tcl, and routes only the changed nets again (see
+# flow/lib/global_route.tcl).
 salu_GRT_OPTIONS     := -allow_congestion
 salu_GRT_ITERATIONS  := 5
 salu_GRT_CLOCK_RULES := default
-salu_GRT_REPAIR      := reroute
+salu_GRT_REPAIR      := spef
 # Hold is repaired on the route with 5 ps more than after the tree (5 ps),
 # for the change from the global route to the extracted wires, which has
 # not been measured on this level yet.

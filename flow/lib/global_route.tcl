@@ -54,12 +54,14 @@ route_all
 # again at once. On a level left with overflow every such route runs the
 # congestion rounds again (16 minutes without progress on the top), so that
 # such a level either skips this repair (GRT_REPAIR=none) or repairs on the
-# route's parasitics read back as SPEF and then routes the whole level again
-# (GRT_REPAIR=reroute, about six minutes a route on the top). There the
+# route's parasitics read back as SPEF (GRT_REPAIR=spef). There the
 # estimator works from placement, so only the nets that repair changes take
-# the placement estimate, and none is routed until the new route. In that
-# mode the level's clock balance script, if it names one, runs first, and
-# the level is routed again after it.
+# the placement estimate, and those nets alone are routed again, in one
+# incremental route at the end. Every cell that was there before stays in
+# place, so that the other nets keep their routes: three whole routes of
+# the top moved its long clock chains by up to 120 ps against each other.
+# In that mode the level's clock balance script, if it names one, runs
+# first, in an incremental route of its own.
 set grt_repair [expr {[info exists env(GRT_REPAIR)] ? $env(GRT_REPAIR) : ""}]
 proc hold_margins {} {
     global hold_extra_margin
@@ -85,16 +87,49 @@ proc route_parasitics_fixed {} {
         file delete $spef
     }
 }
-if {$grt_repair eq "reroute"} {
-    if {[info exists grt_balance_script]} {
-        source $grt_balance_script
-        if {$changed > 0} {
-            detailed_placement
-            route_all
-            clock_offset
+# Cells by name and master, before an edit
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+# Only new and resized cells are legalized; the others are locked meanwhile.
+proc legalize_new_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+proc route_changed {report} {
+    global incremental_options build
+    global_route -end_incremental {*}$incremental_options \
+        -congestion_report_file $build/reports/5_1_grt.congestion_$report.rpt
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+if {$grt_repair eq "spef"} {
+    if {[info exists grt_balance_script]} {
+        set before [cell_masters]
+        global_route -start_incremental
+        source $grt_balance_script
+        legalize_new_cells $before
+        route_changed balance
+        clock_offset
+    }
     route_parasitics_fixed
+    set before [cell_masters]
+    global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     hold_margins
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
@@ -102,8 +137,11 @@ if {$grt_repair eq "reroute"} {
     # the tree.
     repair_timing -hold -verbose -hold_margin \
         [expr {[info exists env(GRT_HOLD_MARGIN)] && $env(GRT_HOLD_MARGIN) ne "" ? $env(GRT_HOLD_MARGIN) : $hold_margin}]
-    detailed_placement
-    route_all
+    legalize_new_cells $before
+    route_changed repair
+    if {[info procs clock_report] ne ""} {
+        clock_report
+    }
 } elseif {$grt_repair ne "none"} {
     # Electrical repair
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin

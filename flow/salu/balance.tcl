@@ -2,7 +2,7 @@
 # balance.tcl : stage top clock balance on the global route's parasitics
 # ===========================================================================
 # Sourced by the global route stage after its first route (GRT_REPAIR=
-# reroute). The tree was balanced after CTS on the placement estimate, which
+# spef), inside an incremental route. The tree was balanced after CTS on the placement estimate, which
 # counts each clock wire at its straight length on M5. The global route then
 # took both branches from the junction to the slice groups out of the row
 # channel with detours of 30 to 45 um, and at FF the slices' clock pins read
@@ -10,8 +10,8 @@
 # (build of commit fcf447e): 33 ps of hold lost on every path into the
 # slices. Here the top's registers are balanced again to the slices'
 # registers on the route's parasitics, by taking delay buffers out of the
-# trunk or putting them in front of the register branch. The caller routes
-# again.
+# trunk or putting them in front of the register branch. The caller
+# legalizes the new cells and routes the changed nets.
 
 source flow/salu/clock_procs.tcl
 set block [ord::get_db_block]
@@ -76,6 +76,29 @@ proc clock_offset {} {
     return [list [expr {$slices + $slice_insertion - $mean}] $branch]
 }
 
+# Mean, earliest and latest late arrival of each load of the register
+# branch, and the slices against the registers, for the stage's log
+proc clock_report {} {
+    global block
+    lassign [clock_offset] offset branch
+    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sinks [register_sinks [$output getNet]]
+        set arrivals [lmap sink $sinks {get_property [sta_pin $sink] arrival_max_rise}]
+        if {[llength $arrivals]} {
+            utl::info FLW 179 [format "%-40s %4d registers, mean %7.1f ps, %7.1f to %7.1f ps" \
+                [get_full_name [sta_pin $iterm]] [llength $sinks] [mean_arrival $sinks] \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        }
+    }
+}
+
 lassign [clock_offset] offset branch
 
 # One step is the mean delay of the delay buffers already in the tree.
@@ -117,7 +140,7 @@ set trunk_delays [lmap inst [insts_named clk_trunk_delay*] {list $inst [buffer_d
 
 # Measured. With the route as the estimator's source every inserted buffer
 # would be routed at once through the congestion rounds; from here on the
-# estimator works from placement, and the caller routes again.
+# estimator works from placement, and the caller routes the changed nets.
 estimate_parasitics -placement
 
 set total 0.0

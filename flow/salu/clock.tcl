@@ -223,6 +223,34 @@ foreach pin $gate_pins {
     chain_buffers $root_net $pin [line_points $root_x $root_y $x $y] clk_gate
 }
 
+# A gate whose registers reach further than one spine reach, such as the
+# pass-through gates with 512 registers each along an edge strip of 8 um by
+# 290 um, drives a spine of its own. The tree builder's tree there ran its
+# wires across the strip through the pass-through bus, and the global route
+# then spread one gate's registers over 100 ps.
+set gate_spines {}
+set count 0
+foreach gate [insts_of_master ICG*] {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set pins [lmap iterm [clock_sinks $gclk] {sta_pin $iterm}]
+    if {![llength $pins]} {
+        continue
+    }
+    set locations [lmap pin $pins {pin_location $pin}]
+    set xs [lmap location $locations {lindex $location 0}]
+    set ys [lmap location $locations {lindex $location 1}]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $clock_spine_reach} {
+        continue
+    }
+    set origin [lmap coordinate [$gate getLocation] {um $coordinate}]
+    lassign [spine [get_full_name [get_nets -of_objects [sta_pin [$gate findITerm GCLK]]]] $pins $origin \
+        clk_gated$count] entry taps
+    lappend gate_spines $gclk $taps
+    utl::info FLW 159 [format "%-30s %4d flops, %2d taps" [$gate getName] [llength $pins] [llength $taps]]
+    incr count
+}
+
 # ---------------------------------------------------------------------------
 # Ring clock
 # ---------------------------------------------------------------------------
@@ -273,8 +301,8 @@ utl::info FLW 153 "[llength $placed_buffers] placed clock buffers fixed"
 # Leaf trees
 # ---------------------------------------------------------------------------
 # Only the listed nets get a tree, so the trunk and spines stay as placed.
-# Every gated net is listed, because a gate left out would drive its
-# registers unbuffered.
+# Every gated net without a spine is listed, because a gate left out would
+# drive its registers unbuffered; a gate with a spine has its taps listed.
 # A tap with few registers drives them itself, which saves the two levels
 # of a tree.
 set leaf_nets {}
@@ -285,8 +313,19 @@ foreach {entry taps} [concat $spines [list $ring_entry $ring_taps]] {
         }
     }
 }
+foreach {gclk taps} $gate_spines {
+    foreach tap $taps {
+        if {[llength [net_loads [lindex $tap 1]]] > $clock_tap_sinks} {
+            lappend leaf_nets [lindex $tap 1]
+        }
+    }
+}
+set spine_gclks [lmap {gclk taps} $gate_spines {set gclk}]
 foreach gate [insts_of_master ICG*] {
-    lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {[lsearch -exact $spine_gclks $gclk] < 0} {
+        lappend leaf_nets [$gclk getName]
+    }
 }
 lappend leaf_nets [output_net $ring_gates]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_tree_buffers \
@@ -320,7 +359,7 @@ proc balance {groups name} {
 
 # Delay goes in front of each tap, so that a tap that drives its registers
 # is not replaced by a small buffer.
-foreach {entry taps} [concat $spines [list $ring_entry $ring_taps]] {
+foreach {entry taps} [concat $spines [list $ring_entry $ring_taps] $gate_spines] {
     if {[llength $taps] > 1} {
         set groups {}
         foreach tap $taps {
