@@ -132,7 +132,10 @@ if {$grt_repair eq "spef"} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     hold_margins
-    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
+    # Inside the incremental route a removed buffer's net is destroyed
+    # under the router, which crashed (dbNet::destroy from UnbufferMove).
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose \
+        -skip_buffer_removal
     # GRT_HOLD_MARGIN, where the level sets one, replaces the margin after
     # the tree.
     repair_timing -hold -verbose -hold_margin \

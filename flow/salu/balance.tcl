@@ -2,16 +2,17 @@
 # balance.tcl : stage top clock balance on the global route's parasitics
 # ===========================================================================
 # Sourced by the global route stage after its first route (GRT_REPAIR=
-# spef), inside an incremental route. The tree was balanced after CTS on the placement estimate, which
-# counts each clock wire at its straight length on M5. The global route then
-# took both branches from the junction to the slice groups out of the row
-# channel with detours of 30 to 45 um, and at FF the slices' clock pins read
-# 52 ps later than the estimate against 19 ps for the top's registers
-# (build of commit fcf447e): 33 ps of hold lost on every path into the
-# slices. Here the top's registers are balanced again to the slices'
-# registers on the route's parasitics, by taking delay buffers out of the
-# trunk or putting them in front of the register branch. The caller
-# legalizes the new cells and routes the changed nets.
+# spef), inside an incremental route. The tree was balanced after CTS on
+# the placement estimate, which counts each clock wire at its straight
+# length on M5. The global route then took both branches from the junction
+# to the slice groups out of the row channel with detours of 30 to 45 um,
+# and at FF the slices' clock pins read 52 ps later than the estimate
+# against 19 ps for the top's registers (build of commit fcf447e): 33 ps of
+# hold lost on every path into the slices. Here the top's register groups
+# are balanced again to each other, and the registers to the slices'
+# registers, on the route's parasitics, by delay buffers in front of the
+# groups, the trunk or the register branch. The caller legalizes the new
+# cells and routes the changed nets.
 
 source flow/salu/clock_procs.tcl
 set block [ord::get_db_block]
@@ -33,21 +34,6 @@ proc buffer_delay {inst} {
     set name [$inst getName]
     return [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
         - [get_property [get_pins $name/A] arrival_max_rise]}]
-}
-
-# A buffer taken out: its loads move to its input net.
-proc take_out_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} {
-            continue
-        }
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
 }
 
 # A chain of count delay buffers in front of one load pin
@@ -136,7 +122,6 @@ foreach iterm [$root_net getITerms] {
 set latest [tcl::mathfunc::max {*}[lmap {pin sinks mean} $groups {
     expr {[llength $sinks] >= 8 ? $mean : 0.0}
 }]]
-set trunk_delays [lmap inst [insts_named clk_trunk_delay*] {list $inst [buffer_delay $inst]}]
 
 # Measured. With the route as the estimator's source every inserted buffer
 # would be routed at once through the congestion rounds; from here on the
@@ -167,24 +152,13 @@ utl::info FLW 178 [format "slices %+.1f ps against the registers once their grou
 # Slices against registers
 # ---------------------------------------------------------------------------
 if {$offset > 2 * $clock_balance_margin} {
-    # The slices are late: trunk delay first, then register delay.
-    set left $offset
-    foreach pair $trunk_delays {
-        lassign $pair inst delay
-        if {$left < $step / 2} {
-            break
-        }
-        utl::info FLW 173 [format "trunk delay buffer %s out, %.1f ps" [$inst getName] $delay]
-        take_out_buffer $inst
-        set left [expr {$left - $delay}]
-        incr changed
-    }
-    set count [expr {int(round($left / $step))}]
-    if {$count > 0} {
-        put_in_chain [get_pins [$branch getName]/A] $count clk_branch_delay
-        utl::info FLW 174 "$count delay buffers in front of the register branch"
-        incr changed $count
-    }
+    # The slices are late: delay in front of the register branch. Taking
+    # trunk delay buffers out would destroy nets inside the incremental
+    # route, which the router does not survive.
+    set count [expr {int(round($offset / $step))}]
+    put_in_chain [get_pins [$branch getName]/A] $count clk_branch_delay
+    utl::info FLW 174 "$count delay buffers in front of the register branch"
+    incr changed $count
 } elseif {$offset < -2 * $clock_balance_margin} {
     # The registers are late: delay in front of the junction.
     set junction [lindex [insts_named clk_junction*] 0]
