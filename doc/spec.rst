@@ -461,6 +461,15 @@ registers hang on a separate branch balanced to the slices' insertion delay.
 SRAM clock pins are joined to the register tree after it is built. ``ring_clk``
 enters on the west edge and reaches only the ring stop.
 
+On the register branch, each zone of ungated registers and each clock gate
+whose registers reach further than 120 um (the pass-through gates along the
+side strips, the request gate) drives a spine of placed buffers with a tap
+every 50 um; the tree builder makes only the trees below the taps and below
+the smaller gates. Because the global route takes the long clock wires round
+the full channels, the branch's groups and the trunk are balanced again on the
+first global route's parasitics, by delay buffers in front of each group, the
+trunk or the register branch.
+
 8 Budgets
 =========
 
