@@ -117,10 +117,33 @@ foreach iterm [$root_net getITerms] {
         lappend groups [sta_pin $iterm] $sinks [mean_arrival $sinks]
     }
 }
-# The target is the latest group of eight registers or more, so that one
-# late register does not delay the rest.
+# Useful skew on the pass-through cycle, from the west registers to the
+# east registers about 390 um away in one cycle: the groups whose registers
+# match a pattern (most of them) are clocked the offset in ps after the
+# others. Both ends are port registers and stay within the 50 ps that
+# sign-off allows them from the mean clock arrival; the ports' own paths
+# are short.
+set group_skew {u_passthru.pt_west_* -35.0 pt_out_* 35.0}
+proc group_offset {sinks} {
+    global group_skew
+    foreach {pattern offset} $group_skew {
+        set matches 0
+        foreach sink $sinks {
+            if {[string match $pattern [[$sink getInst] getName]]} {
+                incr matches
+            }
+        }
+        if {2 * $matches > [llength $sinks]} {
+            return $offset
+        }
+    }
+    return 0.0
+}
+
+# The target is the latest group of eight registers or more, less its
+# offset, so that one late register does not delay the rest.
 set latest [tcl::mathfunc::max {*}[lmap {pin sinks mean} $groups {
-    expr {[llength $sinks] >= 8 ? $mean : 0.0}
+    expr {[llength $sinks] >= 8 ? $mean - [group_offset $sinks] : 0.0}
 }]]
 
 # Measured. With the route as the estimator's source every inserted buffer
@@ -131,12 +154,14 @@ estimate_parasitics -placement
 set total 0.0
 set count 0
 foreach {pin sinks mean} $groups {
-    set delays [expr {int(round(($latest - $mean) / $step))}]
-    if {$latest - $mean <= 2 * $clock_balance_margin} {
+    set skew [group_offset $sinks]
+    set target [expr {$latest + $skew}]
+    set delays [expr {int(round(($target - $mean) / $step))}]
+    if {$target - $mean <= 2 * $clock_balance_margin} {
         set delays 0
     }
-    utl::info FLW 177 [format "%-40s %4d registers %7.1f ps, %d delay buffers" \
-        [get_full_name $pin] [llength $sinks] $mean $delays]
+    utl::info FLW 177 [format "%-40s %4d registers %7.1f ps, offset %+5.1f ps, %d delay buffers" \
+        [get_full_name $pin] [llength $sinks] $mean $skew $delays]
     if {$delays > 0} {
         put_in_chain $pin $delays clk_group_delay
         incr changed $delays
