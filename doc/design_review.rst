@@ -49,7 +49,7 @@ No.   Failing case                                            Severity  Fix or r
       the first request can be thread 1 in an even cycle, or            A rejected request executes as NOP, returns zeros
       a thread repeats. A read meets a write on the port.               and sets a sticky error bit.
 7     The conservative-update loop has three compare          Fatal     ``salu_min4`` uses one compare level, six compares in   Slice sign-off run (setup
-      32-bit levels in series, 1,085 ps at SS against 1,000.            parallel and a one-hot select. After the clock tree     +9.9 ps), flat timing item 
+      32-bit levels in series, 1,085 ps at SS against 1,000.            parallel and a one-hot select. After the clock tree     +16.5 ps), flat timing item
                                                                         the slice still missed by 38 ps, so m is registered     ``cm_loop``
                                                                         in each row and max(x, m) is formed in the next
                                                                         cycle, the plan's fallback.

@@ -29,6 +29,9 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold  Overflow  DRC 
 12  \-        salu        grt       +13.6       0           -4.8  6208      \-    \-          ``second_full_pass.rst``
 13  fcf447e   salu        grt       -12.8       -34.7       -26.7 2287      \-    6299.0      ``second_full_pass.rst``
 14  fcf447e   salu        route     \-          \-          \-    2287      0     6299.0      ``second_full_pass.rst``
+15  ee7d7ab   salu_row    final     +16.5       0           +1.1  0         0     2955.0      ``third_full_pass.rst``
+16  c0aa446   salu        grt       -94.3       -1195.6     +9.6  2286      \-    6604.1      ``third_full_pass.rst``
+17  5ce99b1   salu        grt       -38.8       -211.4      +10.2 2286      \-    \-          ``third_full_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -50,4 +53,11 @@ Run 13 is the top on the routed slice's views: timing on the global route's
 parasitics, hold at FF, overflow after five rounds. Run 14 is its detailed
 route, with the router's own violation count; its final stage did not end in
 the session.
+
+Run 15 gives the figures of the slice's whole sign-off run (SIGNOFF PASS),
+hold at FF. Run 16 is the top's global-route stage with the clock balance
+and the repair on the route's parasitics, hold at FF and overflow after the
+first route. Run 17 is the same stage with the useful skew on the
+pass-through cycle, on a scratch copy of run 16's clock tree; it was not
+routed further.
 
