@@ -58,11 +58,16 @@ reason = "held still while the request or acknowledge is high, and captured unde
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
+# The RTL joins each slice's scan_in pin to the top's scan_in port of its
+# chain; the stitched layout puts a few of the top's registers in front of
+# it. With scan_en low those pins reach only the slices' scan inputs, which
+# the slices' own scan_en (the same port) deselects, so the comparisons hold
+# them low as well (equiv and rtl passed so on the top of commit c0aa446).
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_row*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps in scan flops after synthesis and stitches every chain after placement"
+reason = "the flow swaps in scan flops after synthesis and stitches every chain after placement, through the slices' scan inputs"
 
 # ---------------------------------------------------------------------------
 # Power
