@@ -1,4 +1,21 @@
 name,figure,value
+salu,bench_cycles,6693
+salu,bench_packets_per_kcycle,1000
+salu,bench_window_end_ns,6552.5
+salu,bench_window_start_ns,3542.5
+salu,cell_area_um2,6604.13
+salu,core_area_um2,117347
+salu,die_area_um2,117783
+salu,excepted_endpoints,600
+salu,exceptions,22
+salu,hold_slack_ns,-0.008225
+salu,max_delays_ns,16
+salu,period_ns,1
+salu,power_mw,298.219
+salu,setup_slack_ns,-0.086767
+salu,synth_cells,25743
+salu,timed_endpoints,18196
+salu,wire_length_um,858140
 salu_row,bench_cycles,6693
 salu_row,bench_packets_per_kcycle,1000
 salu_row,bench_window_end_ns,6552.5

@@ -20,75 +20,99 @@ once and placed eight times, and the top `salu`.
 
 ## Status
 
-The design is **not signed off**. The slice runs from RTL to GDS and views
-through the project's flow, and its whole `signoff run` gives SIGNOFF OPEN:
-every check passes but one, listed with its figure in `signoff/pending`.
-One net (a BUFx10 driving 30 pins of the edge-6 result logic) reaches 101 to
-110 ps of transition against 100 ps at 17 of its pins.
+The design is **not signed off**. The slice is: its whole sign-off run gives
+SIGNOFF PASS. The top is routed to GDS, and its whole sign-off run lists the
+items that stay open in `signoff/pending`.
 
-The top is placed, stitched and clock-treed on the routed slice's views, and
-its global route ends with 2,287 of overflow that is left to detailed
-routing (`runs/second_full_pass.rst`). Its detailed routing on twelve threads
-left 14,489 violations after its first pass (31 minutes) and 2,471 after its
-second (34 minutes), and ended clean after 28 passes in 109 minutes (30 GB).
-The final stage then wrote its GDS with the slices merged, at the end of the
-session, and its extracted timing misses: setup -115.2 ps at SS, hold -87.4
-ps at SS and -71.4 ps at FF. Its whole `signoff run` has not been made. Its layout targets pass; flat
-timing in `func` at SS and FF shows the conservative-update loop met across
-both levels (+84.7 ps at SS) and fails on missing parasitics, setup, hold
-and an 88 ps offset between the levels' clock arrivals; the four-state run
-of the gates did not compile (buffers and nets of one name, fixed in the
-clock script since). On the global route's parasitics the
-top reads setup -12.8 ps at SS and hold -26.7 ps at FF, the latter on the
-slices' request inputs. The scan shift through every chain passes on the
-top's stitched netlist of this build with the slice's final netlist. The
-top's figures come from its build of commit `fcf447e`.
+The slice was rebuilt in this pass with the fanout of its repair bounded at
+24 (flow of commit `ee7d7ab`; `runs/third_full_pass.rst`), and its whole
+`signoff run signoff/salu_row.toml --record` gives **SIGNOFF PASS** with 27
+checks passed (`runs/salu_row_signoff.txt`, `runs/signoff.csv`). The
+transition item of the last pass is gone.
+
+The top was rebuilt on the slice's views in this pass (flow of commit
+`c0aa446`): its pass-through gates now drive spines of placed buffers, and
+after its first global route the clock groups and the trunk are balanced
+again and repair runs on the route's parasitics. It routed clean in 97
+minutes on twelve threads, and its whole `signoff run signoff/salu.toml
+--record` gives SIGNOFF FAIL: 23 checks pass, equiv and rtl fail on a setting since corrected (below), and four stay open. The open items, each with its figure in
+`signoff/pending`:
+
+* slack: setup -86.8 ps at SS on the pass-through cycle (west to east
+  registers about 390 um apart in one cycle), because 5% derates on about
+  800 ps of clock below the root count the capture clock about 80 ps early;
+  hold -8.2 ps at FF on top-to-slice request paths. The useful skew of
+  commit `5ce99b1` (35 ps each way on the pass-through gates) read -38.8 ps
+  on a scratch global route and is not in this build.
+* electrical: 337 pins over 100 ps at SS, the worst 183.8 ps, nets detoured
+  by the global-route stage's last incremental route.
+* drc: M6.W.2 (793 markers in the 246 of 1,230 windows drawn) at the via stacks from the grid's M5 straps to the 1.6 um M8 mesh, whose M6 pads take the mesh's width, and M5.S.1 (22 markers) by the north-edge pins; both need a rebuild from the floorplan.
+* gatesim: every gate-level run stops at the first clock edge on the
+  slice's bank assertion, which checks registers that no reset has reached
+  while the top's synchronous reset pipeline still holds random values.
+* equiv and rtl failed in this run on the slices' `scan_in` pins, which the
+  stitched chains feed from the top's registers; the configuration now holds
+  them low with `scan_en`, and both checks pass so (`--only equiv,rtl` on
+  the same build).
+
+The project's own checks on the final netlists: the layout targets pass
+(channels 10.8 to 11.7 um, SLVT 6.5% of cells, hold buffers 6.00% of the
+cell area), the four-state run of the gates passes (no control output
+unknown after reset), and the scan shift through every chain passes on both
+final netlists. Flat timing across both levels meets the
+conservative-update loop (+77.2 ps at SS, review row 7) and the levels'
+clock offset at SS (17.3 ps against 30 ps), and misses setup at SS (-86.8
+ps), hold at FF (-19.8 ps in `func`, -10.1 ps in `shift`) and the offset
+at FF (37.5 ps).
+
+The first whole sign-off run of the top, on the build of the last pass
+(`fcf447e`), and the causes traced since are recorded in
+`runs/third_full_pass.rst`.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2).
 
-The slice figures come from the whole `signoff run signoff/salu_row.toml` on
-the build of commit `815bd96` (RTL of the freeze, constraints and flow of
-that commit, the route taking 38 minutes on twelve threads). Commit
-`0da12af` bounds the slice's fanout for repair, which has been run through
-placement only. Bench,
-coverage and mutant figures come from the same run, and the layout targets
-from `make targets-salu_row floorplan-final-salu_row` on the same build.
+The slice figures come from that whole run on the slice built in this pass,
+and the layout targets from `make targets-salu_row` on the same build. The
+top figures come from its whole run on the build of commit `c0aa446`, and
+the own checks from `make checks scan-sim` on the same build.
 
-| Target (specification)                        | Limit            | Measured, slice                   | State  |
-|-----------------------------------------------|------------------|-----------------------------------|--------|
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.9 ps                           | met    |
-| Hold at SS, TT, FF                            | WNS >= 0         | +15.7, +9.6, +1.7 ps              | met    |
-| Data transition, A0                           | 100 ps           | 110 ps on 17 pins of one net      | open   |
-| Clock transition                              | 60 ps            | 40.7 ps                           | met    |
-| Port registers from the mean clock arrival    | sign-off's bar   | 13.2 ps                           | met    |
-| Static IR drop, slice share                   | 0.5%             | 0.219% (1.54 mV)                  | met    |
-| DRC                                           | none             | none                              | met    |
-| LVS (metal traced to pins), antennas          | clean            | clean                             | met    |
-| Slice utilization                             | 54%              | 53.7%                             | met    |
-| SLVT share                                    | 28% of cells     | 0.5%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.86% (1,542 buffers)             | met    |
-| Throughput, sustained workload                | 1000 per 1000 cycles | 1000                          | met    |
-| Latency, operand in to result out             | 12 cycles at most | 8 cycles                         | met    |
-| Coverage, lines and branches                  | 90%              | 100%, 100%                        | met    |
-| Mutants caught                                | 85%, 70% control | 86.7%, 95%                        | met    |
-| Cells placed                                  | about 22,000     | 22,900 (taps included)            | met    |
+| Target (specification)                        | Limit            | Measured, slice                   | Measured, top                      | State  |
+|-----------------------------------------------|------------------|-----------------------------------|------------------------------------|--------|
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +16.5 ps                          | -86.8 ps                           | open   |
+| Hold at SS, TT, FF                            | WNS >= 0         | +13.6, +5.5, +1.1 ps              | +16.9, +9.1, -8.2 ps                           | open   |
+| Data transition, A0                           | 100 ps           | no pin over                       | 337 pins over at SS, 183.8 ps      | open   |
+| Clock transition                              | 60 ps            | 30.2 ps                           | 41.0 ps                        | met |
+| Port registers from the mean clock arrival    | 50 ps            | 8.2 ps                            | 37.7 ps                       | met    |
+| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.209% (1.46 mV)              | 2.43% (17.0 mV)                             | met    |
+| DRC                                           | none             | none                              | 815 markers in 2 rules                            | open   |
+| LVS (metal traced to pins), antennas          | clean            | clean                             | clean                              | met    |
+| Slice utilization                             | 54%              | 54.0%                             | \-                                 | met    |
+| Channels between slices                       | 12 um at most    | \-                                | 10.8 to 11.7 um                    | met    |
+| SLVT share                                    | 28% of cells     | 1.3%                              | 6.5%                               | met    |
+| Hold buffers                                  | 8% of cell area  | 3.58% (1,447 buffers)             | 6.00% (4,351 buffers)              | met    |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                                | 17.3 ps SS, 37.5 ps FF             | open   |
+| Throughput, sustained workload                | 1000 per 1000 cycles | 1000                          | 1000                               | met    |
+| Latency, operand in to result out             | 12 cycles at most | 8 cycles                         | 8 cycles                           | met    |
+| Coverage, lines and branches                  | 90%              | 100%, 100%                        | 98.4%, 98.0%                            | met    |
+| Mutants caught                                | 85%, 70% control | 86.7%, 95%                        | 86.7%, 75%                            | met    |
+| Cells placed                                  | about 22,000 a slice, 195,000 in all | 23,172 (taps included) | 54,976 (taps included), 240,352 in all | met |
 
 Closed: the specification, interface and review table (with the four cases
 of the second plan review, findings 13 to 15 and finding 11); the reference
 model and the self-checking bench (ten runs); the RTL of both levels, frozen;
 constraints by mode; the flow to GDS with scan stitching, clock trees,
-routing, fill and the slice's views, run through at the slice; the slice's
-whole sign-off run, recorded in `runs/signoff.csv`; the scan shift
-simulation through every chain of both levels (stitched netlists) and
-through the slice's final netlist; the project's own checks, each with a
+routing, fill and the slice's views, run through at both levels; the slice's
+sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`); the scan shift
+simulation through every chain of both levels (stitched netlists of this
+pass, and the slice's final netlist); the project's own checks, each with a
 failing case; `make signoff`; CI with coverage.
 
-Open: the slice's one transition item above; the top's timing after
-extraction and its whole sign-off run, with its items listed in
-`signoff/pending`; the flat timing and the four-state run of the gates; the
-B0 ECO, which is not started. The ECO stage of the flow (`make LEVEL-eco`) is written but
-outside the build chain, because its detailed route restarts every net of
-the level.
+Open: the top's slack, transition, DRC and gate-level items above,
+with the changes that answer them not yet built (useful skew, via-stack
+rows, pin spacing, the assertion's start after reset); the flat timing
+items above; the B0 ECO, which is not started. The ECO stage of the flow
+(`make LEVEL-eco`) is written but outside the build chain, because its
+detailed route restarts every net of the level.
 
 ## Required tools
 
@@ -129,8 +153,13 @@ inputs changes.
 | `make ci`             | The CI sequence                                                  |
 
 `THREADS` (default 8) and `ROUTE_THREADS` (default 12, for detailed routing)
-are pinned, because the placer's and router's results depend on them. The
-slice takes about an hour to GDS, 38 minutes of it in detailed routing.
+are pinned, because the placer's and router's results depend on them: any
+target that depends on a stage's database (`floorplan-final-salu_row` too)
+rebuilds that stage and every later one when it is given another count. The
+slice takes about an hour to GDS, 33 to 38 minutes of it in detailed
+routing; the top about four hours from its floorplan, two of them in
+detailed routing. Do not edit a flow script while a stage runs: the tool
+reads its script as it goes.
 
 ## Repository
 
