@@ -12,27 +12,28 @@ placement parasitics. Hold, overflow and DRC are given once the run reaches
 the clock tree, global routing and detailed routing, and a dash means that the
 run stopped before. Areas are standard-cell areas, without the macros.
 
-==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
-No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold  Overflow  DRC   Area (um2)  Record
-==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
-1   \-        salu_row    place     +1.1        0           \-    \-        \-    3015        first slice placement
-2   \-        salu        place     -101.9      -14159.5    \-    \-        \-    5531.9      ``placement_first_top.rst``
-3   \-        salu        place     +0.9        0           \-    \-        \-    6356.1      ``placement_first_top.rst``
-4   dc30f21   salu_row    place     -42.7       -3057.6     \-    \-        \-    2890.4      ``placement_landing.rst``
-5   dc30f21   salu        place     -43.8       -235.1      \-    \-        \-    6078.5      ``placement_landing.rst``
-6   51f05cf   salu_row    grt       -60.0       -4516.5     +5.8  0         \-    \-          ``slice_sram_stacks.rst``
-7   f5a215e   salu_row    final     +16.0       0           -1.4  0         4     2924.3      ``first_full_pass.rst``
-8   6f86d31   salu        cts       +0.5        0           -18.4 \-        \-    \-          ``first_full_pass.rst``
-9   \-        salu_row    cts       +2.4        0           -14.4 \-        \-    \-          ``second_full_pass.rst``
-10  815bd96   salu_row    final     +9.9        0           +1.7  0         0     2919.7      ``second_full_pass.rst``
-11  \-        salu        grt       +13.6       0           -4.8  90068     \-    \-          ``second_full_pass.rst``
-12  \-        salu        grt       +13.6       0           -4.8  6208      \-    \-          ``second_full_pass.rst``
-13  fcf447e   salu        grt       -12.8       -34.7       -26.7 2287      \-    6299.0      ``second_full_pass.rst``
-14  fcf447e   salu        route     \-          \-          \-    2287      0     6299.0      ``second_full_pass.rst``
-15  ee7d7ab   salu_row    final     +16.5       0           +1.1  0         0     2955.0      ``third_full_pass.rst``
-16  c0aa446   salu        grt       -94.3       -1195.6     +9.6  2286      \-    6604.1      ``third_full_pass.rst``
-17  5ce99b1   salu        grt       -38.8       -211.4      +10.2 2286      \-    \-          ``third_full_pass.rst``
-==  ========  ==========  ========  ==========  ==========  ====  ========  ====  ==========  ================================
+==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
+No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DRC   Area (um2)  Record
+==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
+1   \-        salu_row    place     +1.1        0           \-      \-        \-    3015        first slice placement
+2   \-        salu        place     -101.9      -14159.5    \-      \-        \-    5531.9      ``placement_first_top.rst``
+3   \-        salu        place     +0.9        0           \-      \-        \-    6356.1      ``placement_first_top.rst``
+4   dc30f21   salu_row    place     -42.7       -3057.6     \-      \-        \-    2890.4      ``placement_landing.rst``
+5   dc30f21   salu        place     -43.8       -235.1      \-      \-        \-    6078.5      ``placement_landing.rst``
+6   51f05cf   salu_row    grt       -60.0       -4516.5     +5.8    0         \-    \-          ``slice_sram_stacks.rst``
+7   f5a215e   salu_row    final     +16.0       0           -1.4    0         4     2924.3      ``first_full_pass.rst``
+8   6f86d31   salu        cts       +0.5        0           -18.4   \-        \-    \-          ``first_full_pass.rst``
+9   \-        salu_row    cts       +2.4        0           -14.4   \-        \-    \-          ``second_full_pass.rst``
+10  815bd96   salu_row    final     +9.9        0           +1.7    0         0     2919.7      ``second_full_pass.rst``
+11  \-        salu        grt       +13.6       0           -4.8    90068     \-    \-          ``second_full_pass.rst``
+12  \-        salu        grt       +13.6       0           -4.8    6208      \-    \-          ``second_full_pass.rst``
+13  fcf447e   salu        grt       -12.8       -34.7       -26.7   2287      \-    6299.0      ``second_full_pass.rst``
+14  fcf447e   salu        route     \-          \-          \-      2287      0     6299.0      ``second_full_pass.rst``
+15  ee7d7ab   salu_row    final     +16.5       0           +1.1    0         0     2955.0      ``third_full_pass.rst``
+16  c0aa446   salu        grt       -94.3       -1195.6     +9.6    2286      \-    6604.1      ``third_full_pass.rst``
+17  5ce99b1   salu        grt       -38.8       -211.4      +10.2   2286      \-    \-          ``third_full_pass.rst``
+18  c0aa446   salu        final     -86.8       -1502       -8.2    2286      815   6604.1      ``third_full_pass.rst``
+==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
 so they name no commit. Run 4 and 5 were made on a clean clone with
@@ -59,5 +60,6 @@ hold at FF. Run 16 is the top's global-route stage with the clock balance
 and the repair on the route's parasitics, hold at FF and overflow after the
 first route. Run 17 is the same stage with the useful skew on the
 pass-through cycle, on a scratch copy of run 16's clock tree; it was not
-routed further.
+routed further. Run 18 gives the figures of the top's whole sign-off run on
+run 16's routed build (hold at FF, DRC markers in the windows drawn).
 
