@@ -14,9 +14,9 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice: the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Placed top: eight slices in two rows of four, the north strip and the channels between them](runs/salu_placed.png)
+![Placed top (build of commit fcf447e): eight slices in two rows of four, the north strip and the channels between them](runs/salu_placed.png)
 
-![Routed top: the build of commit fcf447e](runs/salu_routed.png)
+![Routed top: the build of commit c0aa446](runs/salu_routed.png)
 
 ## Status
 
@@ -35,8 +35,9 @@ The top was rebuilt on the slice's views in this pass (flow of commit
 after its first global route the clock groups and the trunk are balanced
 again and repair runs on the route's parasitics. It routed clean in 97
 minutes on twelve threads, and its whole `signoff run signoff/salu.toml
---record` gives SIGNOFF FAIL: 23 checks pass, equiv and rtl fail on a setting since corrected (below), and four stay open. The open items, each with its figure in
-`signoff/pending`:
+--record` gives SIGNOFF FAIL: 23 checks pass, equiv and rtl fail on a
+setting since corrected (below), and four stay open. The open items, each
+with its figure in `signoff/pending`:
 
 * slack: setup -86.8 ps at SS on the pass-through cycle (west to east
   registers about 390 um apart in one cycle), because 5% derates on about
@@ -46,7 +47,10 @@ minutes on twelve threads, and its whole `signoff run signoff/salu.toml
   on a scratch global route and is not in this build.
 * electrical: 337 pins over 100 ps at SS, the worst 183.8 ps, nets detoured
   by the global-route stage's last incremental route.
-* drc: M6.W.2 (793 markers in the 246 of 1,230 windows drawn) at the via stacks from the grid's M5 straps to the 1.6 um M8 mesh, whose M6 pads take the mesh's width, and M5.S.1 (22 markers) by the north-edge pins; both need a rebuild from the floorplan.
+* drc: M6.W.2 (793 markers in the 246 of 1,230 windows drawn) at the via
+  stacks from the grid's M5 straps to the 1.6 um M8 mesh, whose M6 pads take
+  the mesh's width, and M5.S.1 (22 markers) by the north-edge pins; both
+  need a rebuild from the floorplan.
 * gatesim: every gate-level run stops at the first clock edge on the
   slice's bank assertion, which checks registers that no reset has reached
   while the top's synchronous reset pipeline still holds random values.
@@ -95,7 +99,7 @@ the own checks from `make checks scan-sim` on the same build.
 | Latency, operand in to result out             | 12 cycles at most | 8 cycles                         | 8 cycles                           | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                        | 98.4%, 98.0%                            | met    |
 | Mutants caught                                | 85%, 70% control | 86.7%, 95%                        | 86.7%, 75%                            | met    |
-| Cells placed                                  | about 22,000 a slice, 195,000 in all | 23,172 (taps included) | 54,976 (taps included), 240,352 in all | met |
+| Cells placed                                  | about 22,000 a slice, 195,000 in all | 23,172 (21,747 without taps) | 54,976 (44,168 without taps, 29,843 of them buffers); 218,144 in all without taps | over |
 
 Closed: the specification, interface and review table (with the four cases
 of the second plan review, findings 13 to 15 and finding 11); the reference
@@ -107,7 +111,8 @@ simulation through every chain of both levels (stitched netlists of this
 pass, and the slice's final netlist); the project's own checks, each with a
 failing case; `make signoff`; CI with coverage.
 
-Open: the top's slack, transition, DRC and gate-level items above,
+Open: the top's slack, transition, DRC and gate-level items above, the
+cell count over the plan (the top's repair and clock buffers),
 with the changes that answer them not yet built (useful skew, via-stack
 rows, pin spacing, the assertion's start after reset); the flat timing
 items above; the B0 ECO, which is not started. The ECO stage of the flow
