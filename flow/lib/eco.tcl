@@ -168,6 +168,16 @@ global_route -start_incremental
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 restore_frozen
+
+# A level that sets eco_setup_repair repairs setup on the extracted wires
+# as well, before hold: the repair on the global route's parasitics
+# estimates the nets that it changes from placement, and its buffers are
+# legalized around the cells in place.
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+    repair_timing -setup -setup_margin $eco_setup_repair_margin -repair_tns 100 -verbose \
+        -skip_buffer_removal -skip_gate_cloning
+    restore_frozen
+}
 set designed [cell_states]
 
 if {[info exists hold_extra_margin]} {

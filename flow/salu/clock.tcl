@@ -51,12 +51,15 @@ foreach gate [insts_of_master ICG*] {
     set enable [[$gate findITerm ENA] getNet]
     $enable setDoNotTouch 0
 
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set coordinates [expr {$axis ? $ys : $xs}]
-    set low [tcl::mathfunc::min {*}$coordinates]
+    # Square bins: bins along the longer side alone left a copy of the
+    # request gate with registers 100 um apart across the other side, and
+    # its leaf net at 185.6 ps at TT (build of commit acedca2).
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
     set bins {}
-    foreach iterm $sinks coordinate $coordinates {
-        dict lappend bins [expr {int(($coordinate - $low) / $clock_bin_size)}] $iterm
+    foreach iterm $sinks x $xs y $ys {
+        dict lappend bins [expr {int(($x - $x_low) / $clock_bin_size) * 1000
+            + int(($y - $y_low) / $clock_bin_size)}] $iterm
     }
     set family [list $gate]
     set count 0

@@ -8,7 +8,19 @@
 
 set eco_slew_margin   10
 set eco_setup_margin  5
-set eco_change_limit  3.0
+
+# Setup is repaired on the extracted wires too. On the build of commit
+# acedca2, the conservative-update loop lost about 120 ps between the tree
+# (+15.9 ps on estimates) and the global route's repair, whose buffers were
+# legalized around the crowded group centres and routed again with detours.
+set eco_setup_repair        1
+set eco_setup_repair_margin 5
+
+# B0 may change at most 3% of the cells. The A0 ECO in the build chain is
+# bound by no such rule; it is given 6% so that a larger first repair on the
+# extracted wires still ends in a database, with its count in its report.
+set eco_revision [expr {[info exists env(SALU_REVISION)] ? $env(SALU_REVISION) : "A0"}]
+set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 6.0}]
 
 # A revision's top reads the views of the same revision's slice
 # (SLICE_BUILD), so the slice views in use are checked against it.

@@ -115,6 +115,20 @@ set_io_pin_constraint -pin_names [pins_of $pins_middle] -region top:[expr {$midd
 set_io_pin_constraint -pin_names [pins_of $pins_north] -region top:2.0-[expr {$width - 2.0}]
 set_io_pin_constraint -pin_names [pins_of $pins_west] -region left:2.0-[expr {$height - 2.0}]
 set_io_pin_constraint -pin_names [pins_of $pins_east] -region right:2.0-[expr {$height - 2.0}]
+# Each input of the pass-through bus and the ring stands at the height of
+# its output on the other edge, so that the bit's two registers and the
+# repeaters between them can stand on one line (repeaters.tcl). Ordered
+# independently, a bit's pins stood up to 110 um apart, and its first
+# planned segment ran about 210 um (build of commit acedca2).
+set mirrored {}
+foreach name [pins_of {pt_in_ ring_in_}] {
+    set partner [string map {_in_ _out_} $name]
+    if {[$block findBTerm $partner] eq "NULL"} {
+        utl::error FLW 145 "no output $partner for input $name"
+    }
+    lappend mirrored $name $partner
+}
+set_io_pin_constraint -mirrored_pins $mirrored
 # The scan pins stand at the foot of the middle channel, where repeaters can
 # be placed on their way from the slices. Under a slice their wires crossed
 # it unrepeated and reached 240 ps of transition.

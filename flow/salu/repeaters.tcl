@@ -123,3 +123,135 @@ proc plan_repeaters {} {
         }
     }
 }
+
+# ---------------------------------------------------------------------------
+# Pass-through registers at their pins
+# ---------------------------------------------------------------------------
+# Each bit's west register stands in the west strip at the height of its
+# input pin, and its east register in the east strip at the height of its
+# output pin, which the floorplan puts at the same height. The registers
+# are placed without overlap in the row nearest the pin, and stay fixed
+# (FIRM) through the flow, so that the repeaters planned between them lie
+# on one line. In the build of commit acedca2 timing-driven placement moved
+# them after the plan, and 955 pins of the planned segments went over the
+# transition limit.
+proc passthru_pairs {} {
+    set block [ord::get_db_block]
+    # Bus bits keep their brackets escaped in the database's names.
+    set by_name [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match *pt_* [$inst getName]]} {
+            dict set by_name [string map {\\ ""} [$inst getName]] $inst
+        }
+    }
+    set pairs {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^pt_in_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+            continue
+        }
+        set west "NULL"
+        set east "NULL"
+        foreach side {west east} name [list "u_passthru.pt_west_data\[$bit\]_reg" "pt_out_data\[$bit\]_reg"] {
+            if {[dict exists $by_name $name]} {
+                set $side [dict get $by_name $name]
+            }
+        }
+        set out  [$block findBTerm "pt_out_data\[$bit\]"]
+        if {$west eq "NULL" || $east eq "NULL" || $out eq "NULL"} {
+            utl::error FLW 187 "pass-through bit $bit has no west register, east register or output"
+        }
+        lappend pairs [list $bit $bterm $west $out $east]
+    }
+    if {[llength $pairs] != 512} {
+        utl::error FLW 188 "[llength $pairs] pass-through bits found, 512 expected"
+    }
+    return $pairs
+}
+
+proc anchor_passthru {} {
+    global side_strip
+    set block [ord::get_db_block]
+    set die_x1 [um [[$block getDieArea] xMax]]
+    # Row pieces by their lower edge (the slices cut the rows), and the
+    # spans already taken at each height
+    set rows [dict create]
+    set taken [dict create]
+    foreach row [$block getRows] {
+        dict lappend rows [[$row getBBox] yMin] $row
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
+    set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach y $row_ys {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                dict lappend taken $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set anchored 0
+    foreach pair [passthru_pairs] {
+        lassign $pair bit in_pin west out_pin east
+        foreach pin [list $in_pin $out_pin] inst [list $west $east] side {west east} {
+            set pin_box [$pin getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set width [[$inst getMaster] getWidth]
+            set index [expr {int(round(double($pin_y - [lindex $row_ys 0] - $row_height / 2) / $row_height))}]
+            set placed 0
+            foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+                set row_index [expr {$index + $step}]
+                if {$row_index < 0 || $row_index >= [llength $row_ys]} {
+                    continue
+                }
+                set row_y [lindex $row_ys $row_index]
+                set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+                # West registers from the strip's east side inwards,
+                # east registers from the east strip's west side outwards.
+                foreach slot {0 1 2} {
+                    foreach row [dict get $rows $row_y] {
+                        set site [[$row getSite] getWidth]
+                        set origin_x [lindex [$row getOrigin] 0]
+                        if {$side eq "west"} {
+                            set x [expr {[dbu $side_strip] - ($slot + 1) * ($width + 2 * $site)}]
+                        } else {
+                            set x [expr {[dbu [expr {$die_x1 - $side_strip}]] + $site + $slot * ($width + 2 * $site)}]
+                        }
+                        set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
+                        set row_box [$row getBBox]
+                        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+                            continue
+                        }
+                        set free 1
+                        foreach span $spans {
+                            if {$x < [lindex $span 1] + $site && $x + $width + $site > [lindex $span 0]} {
+                                set free 0
+                            }
+                        }
+                        if {$free} {
+                            $inst setOrient [$row getOrient]
+                            $inst setLocation $x $row_y
+                            $inst setPlacementStatus FIRM
+                            dict lappend taken $row_y [list $x [expr {$x + $width}]]
+                            set placed 1
+                            break
+                        }
+                    }
+                    if {$placed} {
+                        break
+                    }
+                }
+                if {$placed} {
+                    break
+                }
+            }
+            if {!$placed} {
+                utl::error FLW 189 "no place for [$inst getName] near its pin [$pin getName]"
+            }
+            incr anchored
+        }
+    }
+    utl::info FLW 183 "$anchored pass-through registers fixed at the heights of their pins"
+}

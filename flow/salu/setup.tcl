@@ -59,6 +59,7 @@ set repeater_inverter INVx4_ASAP7_75t_L
 
 proc anchors {} {
     global north_registers slice_halo
+    anchor_passthru
     plan_repeaters
     set block [ord::get_db_block]
     set core [$block getCoreArea]
