@@ -469,7 +469,12 @@ one BUFx4f in each of the three vertical channels, placed there before the
 timing-driven global placement and kept from later repair, and its inverter
 after the west register is an INVx4. The four segments are about 107 um long,
 and each is estimated at 45 to 50 ps of transition on M6, so they also meet
-the B0 limit. Repair, which estimates every wire at the layers' mean
+the B0 limit. A bit's input and output pins stand at one height on the
+west and east edges (the pin placer mirrors each pair), and its two
+registers are fixed in the strips at that height before the repeaters are
+planned, so that the four segments lie on one line; ordered independently,
+a bit's registers stood up to 110 um apart in height, and its first segment
+ran about 210 um. Repair, which estimates every wire at the layers' mean
 resistance (32 Ohm/um against 12 on M6), had left 20 to 30 small buffers on
 each bit and 900 ps on the cycle. The east gate's enable crosses the die the
 same way.
@@ -520,8 +525,9 @@ and had not ended after 35 minutes.
 No gated tree spans more than about 60 um. A gate whose registers spread
 further (the pass-through gates, the request gate, the configuration,
 hash and ring hold gates) is copied once for each 50 um bin of its
-registers, each copy beside its bin, with the gate's enable and test
-enable. Every copy and every zone of ungated registers is cut into bins
+registers (square bins, so that registers far apart across the gate's
+longer side get copies of their own), each copy beside its bin, with the
+gate's enable and test enable. Every copy and every zone of ungated registers is cut into bins
 with a tap each, and each tap has a chain of its own from the root. A row
 of taps along one spine of buffers, as in the earlier tree, spread one
 zone's taps over 150 ps. The tree builder makes only the trees below the

@@ -17,10 +17,11 @@ set eco_setup_repair        1
 set eco_setup_repair_margin 5
 
 # B0 may change at most 3% of the cells. The A0 ECO in the build chain is
-# bound by no such rule; it is given 6% so that a larger first repair on the
-# extracted wires still ends in a database, with its count in its report.
+# bound by no such rule; it is given 10% so that a larger first repair on
+# the extracted wires still ends in a database, with its count in its
+# report (3.55% on a copy of the build of commit acedca2).
 set eco_revision [expr {[info exists env(SALU_REVISION)] ? $env(SALU_REVISION) : "A0"}]
-set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 6.0}]
+set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 10.0}]
 
 # A revision's top reads the views of the same revision's slice
 # (SLICE_BUILD), so the slice views in use are checked against it.
