@@ -7,6 +7,12 @@ B0_VARS       := SALU_SCAN_FREE=$(SALU_SCAN_FREE) SALU_REVISION=B0
 B0_VIEWS      := $(B0_BUILD)/salu_row/views
 B0_VIEW_FILES := $(B0_VIEWS)/salu_row.lef $(foreach corner,$(CORNERS),$(B0_VIEWS)/salu_row_$(corner).lib)
 
+# Threads of each level's B0 ECO, pinned like THREADS, since the detailed
+# route's result depends on them. The slice's ECO runs beside the top's
+# A0 build, on four.
+B0_ECO_THREADS_salu_row ?= 4
+B0_ECO_THREADS_salu     ?= $(ROUTE_THREADS)
+
 .PHONY: b0 b0-salu_row b0-salu
 
 # Run one stage of a level in B0: $(1) level, $(2) script, $(3) log name,
@@ -28,10 +34,10 @@ define b0_rules
 
 $(B0_BUILD)/$(1)/sig/eco.sig: $(BUILD)/$(1)/6_final.odb $(2) FORCE
 	$$(call signature,$(BUILD)/$(1)/6_final.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
-	    flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl,$(1) $(CORNERS) $(B0_VARS))
+	    flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl,$(1) $(CORNERS) $(B0_VARS) $(B0_ECO_THREADS_$(1)))
 
 $(B0_BUILD)/$(1)/5_3_eco.odb: $(B0_BUILD)/$(1)/sig/eco.sig
-	$$(call b0_stage,$(1),eco.tcl,5_3_eco,$(ROUTE_THREADS),CORNERS="$(CORNERS)" ECO_SOURCE=$(BUILD)/$(1)/6_final.odb $(3))
+	$$(call b0_stage,$(1),eco.tcl,5_3_eco,$(B0_ECO_THREADS_$(1)),CORNERS="$(CORNERS)" ECO_SOURCE=$(BUILD)/$(1)/6_final.odb $(3))
 
 $(B0_BUILD)/$(1)/sig/final.sig: $(B0_BUILD)/$(1)/5_3_eco.odb FORCE
 	$$(call signature,$(B0_BUILD)/$(1)/5_3_eco.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
