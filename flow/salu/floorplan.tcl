@@ -57,7 +57,13 @@ if {[llength [insts_of_master $slice_master]] != 8} {
 # Regions
 # ---------------------------------------------------------------------------
 # Each salu_min4 sits where its group's four corners meet, and spreads
-# along the central channel at most.
+# along the central channel at most. A box of 40 x 10.8 um held 201 um2 of
+# cells with the timing-driven sizing (a least density of 0.51 against the
+# target of 0.55): global placement diverged in it on a scratch run and
+# went back to a snapshot at 19% overflow, which cost the hash cycle 230 ps,
+# and the repair after the global route had no room for its buffers there
+# (build of commit acedca2). The box is 60 um long.
+set min4_half_length 30.0
 set centre_y [expr {$south_y + $slice_height + $row_channel / 2}]
 foreach pattern $min4_cells group {a b} first_column {0 2} {
     set centre_x [expr {$side_strip + $first_column * ($slice_width + $column_channel) \
@@ -66,8 +72,8 @@ foreach pattern $min4_cells group {a b} first_column {0 2} {
     if {![llength $cells]} {
         utl::error FLW 143 "no cells match $pattern"
     }
-    keep_in_region min4_$group $cells [expr {$centre_x - 20.0}] [expr {$centre_y - $row_channel / 2}] \
-        [expr {$centre_x + 20.0}] [expr {$centre_y + $row_channel / 2}]
+    keep_in_region min4_$group $cells [expr {$centre_x - $min4_half_length}] [expr {$centre_y - $row_channel / 2}] \
+        [expr {$centre_x + $min4_half_length}] [expr {$centre_y + $row_channel / 2}]
 }
 
 # The pass-through stage registers and their clock gates stay in the side
