@@ -193,6 +193,7 @@ proc anchor_passthru {} {
         }
     }
     set anchored 0
+    set joined 0
     foreach pair [passthru_pairs] {
         lassign $pair bit in_pin west out_pin east
         foreach pin [list $in_pin $out_pin] inst [list $west $east] side {west east} {
@@ -251,7 +252,29 @@ proc anchor_passthru {} {
                 utl::error FLW 189 "no place for [$inst getName] near its pin [$pin getName]"
             }
             incr anchored
+            # The inverter after the register joins the register's region.
+            # Global placement keeps other cells out of a region, and in the
+            # first build with straight lines it pushed 251 of the west
+            # inverters out of the strip, up to 100 um from their register
+            # and their first repeater.
+            set group [$inst getGroup]
+            if {$group eq "NULL"} {
+                utl::error FLW 184 "[$inst getName] is in no region"
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    set load_inst [$load getInst]
+                    if {$load_inst ne $inst && [$load_inst getGroup] eq "NULL"
+                        && [regexp {^(INV|BUF)} [[$load_inst getMaster] getName]]} {
+                        $group addInst $load_inst
+                        incr joined
+                    }
+                }
+            }
         }
     }
-    utl::info FLW 183 "$anchored pass-through registers fixed at the heights of their pins"
+    utl::info FLW 183 "$anchored pass-through registers fixed at the heights of their pins, $joined inverters joined their regions"
 }
