@@ -36,6 +36,14 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 19  c413e05   salu_row    final     +9.6        0           +4.0    0         0     2935.9      ``fourth_pass.rst``
 20  acedca2   salu        grt       -107.1      -4170.1     +9.9    2081      \-    \-          ``fourth_pass.rst``
 21  acedca2   salu        final     -126.4      -10210      -5.3    2081      0     6317.6      ``fourth_pass.rst``
+22  a8594a3   salu_row    final     +4.3        0           +5.8    0         0     2950.8      ``fifth_pass.rst``
+23  a8594a3   salu_row    b0        +7.1        0           +1.3    0         0     2990.2      ``fifth_pass.rst``
+24  \-        salu        place     -237.1      \-          \-      \-        \-    \-          ``fifth_pass.rst``
+25  \-        salu        place     -25.1       \-          \-      \-        \-    \-          ``fifth_pass.rst``
+26  a8594a3   salu        cts       +5.5        0           +1.8    \-        \-    \-          ``fifth_pass.rst``
+27  438d51b   salu        place     -210.7      -14757.3    \-      \-        \-    5895.5      ``fifth_pass.rst``
+28  438d51b   salu        cts       -57.5       -1796.9     -7.1    \-        \-    6311.4      ``fifth_pass.rst``
+29  438d51b   salu        grt       -95.2       -6427.9     +9.8    2363      \-    6448.1      ``fifth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -72,3 +80,14 @@ global-route stage with the clock tree of gate copies and feeds on M6 and
 M7 and the planned pass-through repeaters, hold at FF and overflow after the
 first route. Run 21 gives the figures of the top's whole sign-off run on run
 20's routed build (hold at FF).
+
+Run 22 gives the figures of the slice's whole sign-off run on the RTL of
+``d0f0253`` (SIGNOFF PASS), hold at FF, and run 23 those of its B0 ECO's
+whole sign-off run (SIGNOFF PASS, 75 ps transition, 10 ps hold
+uncertainty). Runs 24 and 25 are scratch global placements of the top on
+four threads with the ``salu_min4`` boxes 40 um and 60 um long, judged after
+the placement stage. Run 26 is the first top build of this pass (the flow of
+``a8594a3``), stopped in its global route when its pass-through inverters
+were found out of the strips. Runs 27 to 29 are the top build of
+``438d51b``, with the inverters in the strips' regions; its detailed route
+had not ended when the session's records were written.

@@ -18,96 +18,95 @@ once and placed eight times, and the top `salu`.
 
 ## Status
 
-The design is **not signed off**. The slice is: on its new outline of
-95.904 x 112.32 um its whole sign-off run gives SIGNOFF PASS. The top is
-routed to GDS on the outline of 435.02 x 270.00 um (1.61 to 1) with a new
-clock tree; its whole sign-off run gives SIGNOFF FAIL, with setup, hold,
-transition and clock transition open (`signoff/pending`) and DRC clean.
+The design is **not signed off**. The slice is, in both revisions: its A0
+build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
+PASS** in whole sign-off runs. The top is not: its last whole sign-off run
+(the build of commit `acedca2`) gives SIGNOFF FAIL, with setup, hold,
+transition and clock transition open (`signoff/pending`), and its build of
+this pass with the flow changes below had reached detailed routing when
+these records were written.
 
-The slice was reshaped for a top of about 1.6 to 1 (logic column 62.3 um,
-commit `c413e05`) and rebuilt from its floorplan. Its whole
-`signoff run signoff/salu_row.toml --record` on the committed bench
-(`d94e81f`) gives **SIGNOFF PASS** with 28 checks passed
-(`runs/salu_row_signoff.txt`, `runs/signoff.csv`, `runs/fourth_pass.rst`).
+Slice, A0: the slice was built again from synthesis on the RTL of commit
+`d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
+19,134 cells against 19,115), with the ECO stage now in its chain (24 hold
+buffers on the extracted route). Its whole `signoff run
+signoff/salu_row.toml --record` gives SIGNOFF PASS with 28 checks passed
+(`runs/salu_row_signoff.txt`, `runs/signoff.csv`, `runs/fifth_pass.rst`).
 
-The top was rebuilt on the slice's views with the flow of commit `acedca2`:
+Slice, B0: `make b0-salu_row` runs the B0 ECO (hold uncertainty 10 ps,
+data transition 75 ps) on the signed-off A0 slice. It changed 2.32% of the
+cells (90 transition and 445 hold buffers, 4 resized, none moved), and
+`make eco-limits-salu_row` passes (registers and SRAMs frozen, at most 3%,
+setup not negative at any corner). The whole `signoff run
+signoff/salu_row_b0.toml --record` gives SIGNOFF PASS with 29 checks
+passed, the `[frozen]` check among them (`runs/salu_row_b0_signoff.txt`).
+The hand-off views of the slice in both revisions build and load
+(`make handoff-A0-salu_row handoff-B0-salu_row`, checks 11 of 11 each).
 
-* Clock: gates whose registers spread over 60 um are copied beside their
-  bins, every tap has its own feed from the root on M6 and M7, and the
-  insertion at SS is about 470 ps at the top's registers and 479 ps at the
-  slices' registers (730 to 800 ps before). The pass-through cycle now has
-  +106 ps at SS after extraction (-86.8 ps before), with 11.7 ps of
-  reconvergence credit on about 400 ps of uncommon clock.
-* Pass-through repeaters planned in the column channels (1,539 BUFx4f, four
-  segments of about 107 um a bit).
-* Grid: M8 straps of 0.544 um at 3.2 um so that the M5-to-M8 stacks leave no
-  M6 wider than 640 nm; north and south pins on M7.
-* It routed clean in 113 minutes on twelve threads. Its whole
-  `signoff run signoff/salu.toml --record` (`runs/salu_signoff.txt`) gives
-  SIGNOFF FAIL with 23 checks passed. DRC is clean in the 238 windows drawn
-  (M6.W.2 and M5.S.1 are gone), and IR drop, LVS, port skew, power, equiv,
-  rtl and mutants pass. Setup misses by 126.4 ps at SS (283 endpoints: the
-  conservative-update loop into group A and requests into group B), hold by
-  5.3 ps at FF (input port registers), 1,355 pins exceed 100 ps at SS (955 on
-  planned pass-through segments that zigzag between registers at different
-  heights), and 54 register clock pins exceed 60 ps. The slack items come
-  from chains of small repair buffers on the request and `cm_min` nets and
-  from the global route's repair in the crowded group centres
-  (`runs/fourth_pass.rst`, section 2.2). The gate-level runs fail on the
-  slice's assertion, which commit `d0f0253` mends (all 20 runs pass with it
-  on this build); `levels` fails because that commit changed the slice's
-  RTL after the slice's run.
+Top: the causes of the last build's misses were traced, and the flow
+changed (`runs/fifth_pass.rst`, section 2):
 
-The ECO stage now stands in the build chain of both levels (commit
-`08a6942`), after the builds of this pass, so the next make reruns the ECO
-and final stages of both levels. Revision B0 (`make b0`), the hand-off views
-(`make handoff`) and their checks are written; B0 has been tried only on
-copies of the last pass's slice.
+* the pass-through pins of a bit stand at one height on both edges, and
+  its registers are fixed at that height before the repeaters are planned;
+  the inverter after each register now stays in its strip (it was pushed
+  out of the strip's region, up to 100 um off its line);
+* the `salu_min4` boxes are 60 um long (global placement diverged in the
+  40 um boxes on a scratch run);
+* clock-gate copies are binned in squares (a request-gate leaf net had
+  registers 116 um apart);
+* the ECO stage repairs setup on the extracted wires as well (on a copy of
+  the last build: -143.4 ps to +5.0 ps before the route of the new cells).
+
+The build of these changes (`438d51b`) has -95.2 ps of setup at SS after
+the global route's repair (-107.1 ps in the last build at that stage),
++9.8 ps of hold at FF and 2,363 of overflow; the hash cycle came out worse
+than in the pass's first build (the placement of the hash logic follows
+that of the pass-through inverters; not yet understood). Its detailed
+route, ECO, final stage and sign-off run are still to come.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
-one change since: the slice's bank assertion waits for the first reset
-(commit `c413e05`), an assertion-only change whose register synthesis
-removes.
+two assertion-only changes since (commits `c413e05` and `d0f0253`).
 
-The slice figures come from its whole sign-off run on the build of
-`c413e05` with the bench of `d94e81f`, the top figures from its whole
-sign-off run on the build of `acedca2`, and the clock insertion, the cell
-counts and the flat figures from the own checks on the same build.
+The slice's A0 figures come from its whole sign-off run on the build of
+`a8594a3` (the slice's stages are unchanged since), its B0 figures from the
+whole sign-off run of its B0 ECO on the same build, and the top's from its
+whole sign-off run on the build of `acedca2` (fourth pass), with the cell
+counts and flat figures from the own checks on those builds.
 
-| Target (specification)                        | Limit            | Measured, slice                   | Measured, top                      | State  |
-|-----------------------------------------------|------------------|-----------------------------------|------------------------------------|--------|
-| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2                    | 117,457 um2 (1.61 to 1)            | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.6 ps                           | -126.4 ps                          | open   |
-| Hold at SS, TT, FF                            | WNS >= 0         | +18.4, +9.1, +4.0 ps              | +5.4, +0.4, -5.3 ps                | open   |
-| Data transition, A0                           | 100 ps           | 81.4 ps, no pin over              | 1,355 pins over at SS, 356.5 ps    | open   |
-| Clock transition                              | 60 ps            | 30.0 ps                           | 185.6 ps (54 pins over)            | open   |
-| Port registers from the mean clock arrival    | 50 ps            | 8.1 ps                            | 34.2 ps                            | met    |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                                | 470.4 ps, 479.1 ps                 | met    |
-| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.24%                         | 2.47% (VSS), 1.52% (VDD)           | met    |
-| DRC, LVS                                      | clean            | clean                             | clean (238 of 1,188 windows), clean | met   |
-| Levels' mean clock arrivals, flat             | 30 ps            | \-                                | 14.1 ps SS, 26.2 ps FF             | met    |
-| Slice utilization                             | 54%              | 54.2%                             | \-                                 | met    |
-| Channels between slices                       | 12 um at most    | \-                                | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | 1.1%                              | 13.2%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.43% (1,369 buffers)             | 3.08% (1,965 buffers)              | met    |
-| Coverage, lines and branches                  | 90%              | 100%, 100%                        | 98.4%, 98.0%                       | met    |
-| Mutants caught                                | 85%, 70% control | 93.3%, 100%                       | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,237 | 51,736 (31,158 buffers and inverters); 237,632 in all | over |
+| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (build of acedca2)         | State  |
+|-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
+| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,457 um2 (1.61 to 1)            | met    |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -126.4 ps                          | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +5.4, +0.4, -5.3 ps | open (top) |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 1,355 pins over at SS, 356.5 ps    | open (top) |
+| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 185.6 ps (54 pins over)            | open (top) |
+| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 34.2 ps                            | met    |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 470.4 ps, 479.1 ps                 | met    |
+| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.47% (VSS), 1.52% (VDD)           | met    |
+| DRC, LVS                                      | clean            | clean                        | clean                        | clean (238 of 1,188 windows), clean | met   |
+| B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | \-                                 | met (slice) |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 14.1 ps SS, 26.2 ps FF             | met    |
+| Slice utilization                             | 54%              | 54.3%                        | \-                           | \-                                 | met    |
+| Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
+| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 13.2%                              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 3.08% (1,965 buffers)              | met    |
+| Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
+| Mutants caught                                | 85%, 70% control | 93.3%, 100%                  | 93.3%, 100%                  | 100%, 90%                          | met    |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 51,736 (31,158 buffers and inverters); 237,608 in all | over |
 
-Closed: the slice on the 1.6 by 1 outline (SIGNOFF PASS); the floorplan
-check of the top's aspect ratio and channels; the bank assertion's start
-after reset; the top's clock tree (insertion, gate copies, layers); the
-grid's via stacks and the north pins (the top's DRC is clean); the
-pass-through cycle (+106 ps); the top's IR drop; the mutant survivors of the last pass (tests, or a written reason);
-the ECO stage in the chain; the B0 configurations and checks; the hand-off
-targets; CI.
+Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS); the slice's
+revision B0 (ECO within 3%, its limit check, SIGNOFF PASS); the slice's
+hand-off views of both revisions with their load check; the causes of the
+top's straight-line, group-centre and leaf-net misses (flow changed); setup
+repair in the ECO stage; the floorplan check of the top's outline; the
+top's clock tree; the grid and DRC; the pass-through cycle; the ECO stage
+in the chain; CI.
 
-Open: the top's setup, hold, transition and clock transition (straight
-pass-through segments, planned repeaters for the request and `cm_min`
-nets, repair on the extracted layout by the ECO stage), the rebuild of the
-slice on the RTL of `d0f0253` and its run, the cell count (20,307 of the top's buffers come from
-transition and placement repair), B0 at both levels, the hand-off views of
-final builds, release 1.0.
+Open: the top's A0 sign-off (setup, hold, transition, clock transition and
+gate-level runs on a new build; the build of `438d51b` is to be finished),
+the hash cycle's placement, the cell count (20,307 of the last build's
+buffers came from transition and placement repair), the top's B0, the
+top's hand-off views, release 1.0.
 
 ## Required tools
 
@@ -143,7 +142,8 @@ inputs changes.
 | `make views`          | Slice abstract LEF, and Liberty at SS, TT and FF from the routed slice, one corner a session |
 | `make salu-final`     | Top against the slice's views, to GDS                            |
 | `make LEVEL-eco`      | Transition and hold repair on the routed database, rerouting only the touched nets (in the chain before the final stage) |
-| `make b0`             | Revision B0 of both levels as an ECO on the A0 final databases, into `build/b0` |
+| `make b0`             | Revision B0 of both levels as an ECO on the A0 final databases, into `build/b0`; `make b0-salu_row` for the slice and its B0 views alone |
+| `make eco-limits`     | The B0 change limits of each level: frozen registers and SRAMs, cells changed against 3%, setup at every corner |
 | `make handoff`        | GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and SDC of both revisions and levels, with a manifest; `make handoff-check` loads them back |
 | `make b0-margin`      | Pins between the B0 and A0 transition limits and hold endpoints that B0 would break, by level, mode and corner |
 | `make signoff`        | Both levels to GDS, `signoff run` at each level, then the own checks: flat timing, four-state simulation of RTL and gates, layout targets, floorplan targets, scan shift simulation |
@@ -151,8 +151,9 @@ inputs changes.
 | `make scan-sim`       | Scan shift simulation through every chain of both levels         |
 | `make ci`             | The CI sequence                                                  |
 
-`THREADS` (default 8) and `ROUTE_THREADS` (default 12, for detailed routing)
-are pinned, because the placer's and router's results depend on them: any
+`THREADS` (default 8), `ROUTE_THREADS` (default 12, for detailed routing)
+and the B0 ECO's threads (`B0_ECO_THREADS_salu_row` 4, `B0_ECO_THREADS_salu`
+12) are pinned, because the placer's and router's results depend on them: any
 target that depends on a stage's database (`floorplan-final-salu_row` too)
 rebuilds that stage and every later one when it is given another count. The
 slice takes about an hour to GDS, 33 to 38 minutes of it in detailed
