@@ -137,13 +137,14 @@ given in the following table.
 =========  =======  ========================================  ================
 Revision   Corner   Top registers                             Slice registers
 =========  =======  ========================================  ================
-A0         SS       734.2 ps                                  744.4 to 751.4 ps
+A0         SS       470.4 ps                                  479.1 ps
 A0         TT, FF   to be filled from the A0 sign-off run     \-
 B0         all      to be filled from the B0 sign-off run     \-
 =========  =======  ========================================  ================
 
-The A0 figures were measured by flat timing on the build of commit
-``c0aa446`` (*Run record: third pass to GDS*, section 3). The A0 set that is
+The A0 figures were measured on the extracted final layout of the build of
+commit ``acedca2`` (*Run record: fourth pass*, section 2.1); they are to be
+measured again on the top's next build. The A0 set that is
 handed off takes its figures from its own sign-off run. The arrival of
 ``ring_clk`` at the ring stop is to be filled from the same runs.
 
@@ -296,5 +297,11 @@ outline. ``make eco-limits`` compares the two final layouts for what that
 comparison leaves out: every register and macro keeps its name, master and
 place, the cells added, resized, moved or removed are at most 3% of the A0
 standard cells (taps and fill aside), and setup slack is not negative at SS,
-TT and FF. The change counts and slacks of B0 are to be filled from the B0
-ECO run.
+TT and FF.
+
+The slice's B0 ECO (*Run record: fifth pass*, section 3) changed 539 of its
+23,234 cells (2.32%): 90 transition buffers, 445 hold buffers and 4 resized
+cells, none moved. After it the slice has +7.1 ps of setup at SS, +1.3 ps of
+hold at FF with 10 ps of uncertainty, and 72.6 ps of worst data transition
+at SS, in its whole B0 sign-off run. The top's B0 figures wait for its
+signed-off A0 build.
