@@ -653,6 +653,13 @@ against about 570 allowed, so their drivers are chosen in the floorplan for
 same reason. The SDC takes the revision's hold uncertainty and transition limit
 as variables.
 
+The slice's B0 ECO changed 2.32% of its cells (90 transition buffers, 445
+hold buffers, 4 resized cells), with 72.6 ps of worst data transition and
++1.3 ps of hold at FF after it (*Run record: fifth pass*, section 3). The
+same ECO stage runs in the A0 chain of both levels, after detailed routing:
+it repairs transition and hold on the extracted wires, and at the top setup
+as well, and routes only the nets that it touched.
+
 10 Equivalent mutants
 =====================
 
