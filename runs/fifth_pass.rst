@@ -160,7 +160,15 @@ instead of joining the regions gave the same picture (-526.4 ps at global
 placement, -222 ps in the placement stage's repair), so the change of the
 hash placement follows the inverters' places and not the region
 membership; its mechanism in the timing-driven placer was not found in
-this pass. The stages of the second build are given in the following
+this pass. Two more scratch global placements of the flow of ``438d51b``
+(four threads) narrowed it: with ``-timing_driven_nets_percentage 0`` the
+placement came out identical (-542.4 ps, the same log as the build's on
+eight threads), so the timing-driven net weights are not the cause; with
+``-keep_resize_below_overflow 0`` (the placer's repair buffers from its
+first timing pass at 0.30 overflow not kept) the placer diverged at 0.20
+overflow and went back to a snapshot at 0.25. The placement of the main
+region ends near 0.10 overflow in every variant, close to divergence; the
+north strip's density is the next thing to study. The stages of the second build are given in the following
 table, from the flow's own reports (global placement 557 s; the stages ran
 beside the slice's B0 and sign-off runs, so their times are long).
 
