@@ -44,6 +44,9 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 27  438d51b   salu        place     -210.7      -14757.3    \-      \-        \-    5895.5      ``fifth_pass.rst``
 28  438d51b   salu        cts       -57.5       -1796.9     -7.1    \-        \-    6311.4      ``fifth_pass.rst``
 29  438d51b   salu        grt       -95.2       -6427.9     +9.8    2363      \-    6448.1      ``fifth_pass.rst``
+30  \-        salu        global    -526.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
+31  \-        salu        global    -542.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
+32  \-        salu        global    -15714.0    \-          \-      \-        \-    \-          ``fifth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -91,3 +94,7 @@ the placement stage. Run 26 is the first top build of this pass (the flow of
 were found out of the strips. Runs 27 to 29 are the top build of
 ``438d51b``, with the inverters in the strips' regions; its detailed route
 had not ended when the session's records were written.
+Runs 30 to 32 are scratch global placements on four threads of the flow of
+``438d51b`` with one change each: the inverters fixed beside their
+registers, no timing-driven net weights, and the placer's repair buffers
+not kept (diverged); their timing is the global placement stage's.
