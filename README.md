@@ -128,7 +128,7 @@ scan stitching with its constraint, macro and supply checks, `signoff run
 on the stitched slice, the four-state simulation of the RTL, and every own
 check on its failing case in `tests/cases/` (turned SRAM, top outline of 1.39
 to 1 with a 16 um channel, slice without cells, ring stop without reset,
-layout over its targets), each of which must fail there. It ends with a line `N passed, N failed` and takes about 18 minutes.
+layout over its targets), each of which must fail there. It ends with a line `N passed, N failed` and takes about 18 minutes on an idle machine (25 beside a detailed route).
 
 ## Building
 
