@@ -213,6 +213,8 @@ each. The top's views wait for its signed-off builds.
   after the global route's repair is -95.2 ps.
 * The hash cycle's sensitivity to the placement of the pass-through
   inverters (section 2.2): the first build of this pass, with the
-  inverters out of the strips, had +5.5 ps after the tree.
+  inverters out of the strips, had +5.5 ps after the tree. Not tried: the
+  first build's global placement with the inverters moved beside their
+  registers right after it, so that the placer's run stays as it was.
 * Revision B0 of the top, its hand-off views, and release 1.0: they need
   the top's signed-off A0 build.
