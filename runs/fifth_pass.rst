@@ -145,8 +145,9 @@ inverters out of the west strip, as described above, and the tree stage's
 report listed 1,250 repeater pins over 100 ps at SS: 226 on the first
 segments after those inverters (up to 329 ps), and 1,024 on the other
 planned segments, which the placement estimate takes at the layers' mean
-resistance (the fourth build's extraction had them within the limit where
-the line was straight). Planned nets are kept from repair, so the first
+resistance (32 Ohm/um, against 12 on M6; in the fourth build's
+extraction 955 of the planned segments' pins were over the limit, and the
+rest within it). Planned nets are kept from repair, so the first
 kind would have stayed. The build was stopped in its global route, and the
 inverters were made members of their registers' regions (``438d51b``).
 
