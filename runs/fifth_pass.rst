@@ -191,8 +191,9 @@ the route's parasitics the worst paths are requests into group B
 (-73.8 ps) and the conservative-update loop (``u_row0`` to ``u_row1``,
 -70.4 ps), 352 endpoints in all; the fourth build had -107.1 ps at the same
 stage. Overflow after the first route was 2,363 (1,484 on M6). The detailed
-route was started on twelve threads; the ECO stage with its setup repair
-and the final stage follow it in the chain.
+route on twelve threads ended clean (no violation, no antenna violation) in
+6,101 s; the ECO stage with its setup repair started after it, and it and
+the final stage had not ended when these records were written.
 
 4 Hand-off views of the slice
 =============================
@@ -209,9 +210,9 @@ each. The top's views wait for its signed-off builds.
 5 Open
 ======
 
-* The top's A0 build of ``438d51b``: detailed route, ECO with setup repair
-  on the extracted wires, final stage, and its whole sign-off run. Setup
-  after the global route's repair is -95.2 ps.
+* The top's A0 build of ``438d51b``: ECO with setup repair on the
+  extracted wires, final stage, and its whole sign-off run (its detailed
+  route is done). Setup after the global route's repair is -95.2 ps.
 * The hash cycle's sensitivity to the placement of the pass-through
   inverters (section 2.2): the first build of this pass, with the
   inverters out of the strips, had +5.5 ps after the tree. Not tried: the

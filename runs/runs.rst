@@ -44,6 +44,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 27  438d51b   salu        place     -210.7      -14757.3    \-      \-        \-    5895.5      ``fifth_pass.rst``
 28  438d51b   salu        cts       -57.5       -1796.9     -7.1    \-        \-    6311.4      ``fifth_pass.rst``
 29  438d51b   salu        grt       -95.2       -6427.9     +9.8    2363      \-    6448.1      ``fifth_pass.rst``
+33  438d51b   salu        route     \-          \-          \-      2363      0     \-          ``fifth_pass.rst``
 30  \-        salu        global    -526.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
 31  \-        salu        global    -542.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
 32  \-        salu        global    -15714.0    \-          \-      \-        \-    \-          ``fifth_pass.rst``
@@ -92,8 +93,9 @@ four threads with the ``salu_min4`` boxes 40 um and 60 um long, judged after
 the placement stage. Run 26 is the first top build of this pass (the flow of
 ``a8594a3``), stopped in its global route when its pass-through inverters
 were found out of the strips. Runs 27 to 29 are the top build of
-``438d51b``, with the inverters in the strips' regions; its detailed route
-had not ended when the session's records were written.
+``438d51b``, with the inverters in the strips' regions, and run 33 its
+detailed route, with the router's own violation count; its ECO and final
+stages had not ended when the records were written.
 Runs 30 to 32 are scratch global placements on four threads of the flow of
 ``438d51b`` with one change each: the inverters fixed beside their
 registers, no timing-driven net weights, and the placer's repair buffers
