@@ -44,10 +44,10 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 27  438d51b   salu        place     -210.7      -14757.3    \-      \-        \-    5895.5      ``fifth_pass.rst``
 28  438d51b   salu        cts       -57.5       -1796.9     -7.1    \-        \-    6311.4      ``fifth_pass.rst``
 29  438d51b   salu        grt       -95.2       -6427.9     +9.8    2363      \-    6448.1      ``fifth_pass.rst``
-33  438d51b   salu        route     \-          \-          \-      2363      0     \-          ``fifth_pass.rst``
 30  \-        salu        global    -526.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
 31  \-        salu        global    -542.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
 32  \-        salu        global    -15714.0    \-          \-      \-        \-    \-          ``fifth_pass.rst``
+33  438d51b   salu        route     \-          \-          \-      2363      0     \-          ``fifth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,

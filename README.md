@@ -23,8 +23,8 @@ build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
 PASS** in whole sign-off runs. The top is not: its last whole sign-off run
 (the build of commit `acedca2`) gives SIGNOFF FAIL, with setup, hold,
 transition and clock transition open (`signoff/pending`), and its build of
-this pass with the flow changes below had reached detailed routing when
-these records were written.
+this pass with the flow changes below is routed clean, its ECO and final
+stages not yet run to their end.
 
 Slice, A0: the slice was built again from synthesis on the RTL of commit
 `d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
@@ -62,7 +62,8 @@ the global route's repair (-107.1 ps in the last build at that stage),
 +9.8 ps of hold at FF and 2,363 of overflow; the hash cycle came out worse
 than in the pass's first build (the placement of the hash logic follows
 that of the pass-through inverters; not yet understood). Its detailed
-route, ECO, final stage and sign-off run are still to come.
+route ended clean in 6,101 s on twelve threads; its ECO (with the setup
+repair), final stage and sign-off run are still to come.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
