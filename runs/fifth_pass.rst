@@ -192,8 +192,15 @@ the route's parasitics the worst paths are requests into group B
 -70.4 ps), 352 endpoints in all; the fourth build had -107.1 ps at the same
 stage. Overflow after the first route was 2,363 (1,484 on M6). The detailed
 route on twelve threads ended clean (no violation, no antenna violation) in
-6,101 s; the ECO stage with its setup repair started after it, and it and
-the final stage had not ended when these records were written.
+6,101 s. The ECO stage then read the route's extraction: its transition
+repair added 408 buffers (359 pins over the margin), and its setup repair
+took setup at SS from -99.8 ps (451 endpoints) to -47.9 ps (5 endpoints,
+all on the hash cycle into ``u_hash.crc_value``; total -101.6 ps) with 2,493
+resizings (1,791 up, 702 threshold swaps); hold repair added 71 buffers.
+It changed 4.40% of 51,089 cells (1,767 resized after the frozen registers
+were restored), under the A0 stage's bound of 10%. These figures are the
+repair's own, before the new cells' route; its incremental route and the
+final stage had not ended when these records were written.
 
 4 Hand-off views of the slice
 =============================
@@ -210,9 +217,10 @@ each. The top's views wait for its signed-off builds.
 5 Open
 ======
 
-* The top's A0 build of ``438d51b``: ECO with setup repair on the
-  extracted wires, final stage, and its whole sign-off run (its detailed
-  route is done). Setup after the global route's repair is -95.2 ps.
+* The top's A0 build of ``438d51b``: the ECO's route, the final stage,
+  and the whole sign-off run. Its setup repair ends at -47.9 ps on the hash
+  cycle (section 2.2), which the ECO does not close; the hash placement is
+  the item to fix.
 * The hash cycle's sensitivity to the placement of the pass-through
   inverters (section 2.2): the first build of this pass, with the
   inverters out of the strips, had +5.5 ps after the tree. Not tried: the

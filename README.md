@@ -62,8 +62,10 @@ the global route's repair (-107.1 ps in the last build at that stage),
 +9.8 ps of hold at FF and 2,363 of overflow; the hash cycle came out worse
 than in the pass's first build (the placement of the hash logic follows
 that of the pass-through inverters; not yet understood). Its detailed
-route ended clean in 6,101 s on twelve threads; its ECO (with the setup
-repair), final stage and sign-off run are still to come.
+route ended clean in 6,101 s on twelve threads. Its ECO's setup repair on
+the extracted wires took setup at SS from -99.8 ps to -47.9 ps (5
+endpoints, all on the hash cycle) with 4.40% of the cells changed; the
+ECO's route, the final stage and the sign-off run are still to come.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
