@@ -193,7 +193,7 @@ proc anchor_passthru {} {
         }
     }
     set anchored 0
-    set joined 0
+    set ::passthru_followers {}
     foreach pair [passthru_pairs] {
         lassign $pair bit in_pin west out_pin east
         foreach pin [list $in_pin $out_pin] inst [list $west $east] side {west east} {
@@ -252,15 +252,8 @@ proc anchor_passthru {} {
                 utl::error FLW 189 "no place for [$inst getName] near its pin [$pin getName]"
             }
             incr anchored
-            # The inverter after the register joins the register's region.
-            # Global placement keeps other cells out of a region, and in the
-            # first build with straight lines it pushed 251 of the west
-            # inverters out of the strip, up to 100 um from their register
-            # and their first repeater.
-            set group [$inst getGroup]
-            if {$group eq "NULL"} {
-                utl::error FLW 184 "[$inst getName] is in no region"
-            }
+            # The inverter or buffer that the register drives is noted, and
+            # follows the register after global placement (follow_registers).
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                     continue
@@ -269,12 +262,46 @@ proc anchor_passthru {} {
                     set load_inst [$load getInst]
                     if {$load_inst ne $inst && [$load_inst getGroup] eq "NULL"
                         && [regexp {^(INV|BUF)} [[$load_inst getMaster] getName]]} {
-                        $group addInst $load_inst
-                        incr joined
+                        lappend ::passthru_followers [list $inst $load_inst]
                     }
                 }
             }
         }
     }
-    utl::info FLW 183 "$anchored pass-through registers fixed at the heights of their pins, $joined inverters joined their regions"
+    if {[llength $::passthru_followers] != $anchored} {
+        utl::error FLW 226 "[llength $::passthru_followers] followers found for $anchored pass-through registers"
+    }
+    utl::info FLW 183 "$anchored pass-through registers fixed at the heights of their pins,\
+ [llength $::passthru_followers] followers noted"
+    trace add execution global_placement leave follow_registers
+}
+
+# Each pass-through register's inverter or buffer is put beside its register
+# once, after the next (timing-driven) global placement, and detailed
+# placement legalizes it there. Global placement spreads the cells that it
+# is given without regard to a line: in the build of commit acedca2 it left
+# 251 of the 512 west inverters up to 100 um from their register and their
+# first repeater. In the build of commit 438d51b the inverters were joined
+# to the registers' regions instead; global placement then ended at
+# -542.4 ps at SS and placement at -210.7 ps, with the hash cycle worst.
+proc follow_registers {args} {
+    trace remove execution global_placement leave follow_registers
+    set moved 0
+    set furthest 0.0
+    foreach pair $::passthru_followers {
+        lassign $pair register follower
+        lassign [$register getLocation] x y
+        set x [expr {$x + [[$register getMaster] getWidth]}]
+        lassign [$follower getLocation] x0 y0
+        set furthest [expr {max($furthest, [um [expr {abs($x - $x0) + abs($y - $y0)}]])}]
+        $follower setOrient [$register getOrient]
+        $follower setLocation $x $y
+        $follower setPlacementStatus PLACED
+        incr moved
+    }
+    if {$moved == 0} {
+        utl::error FLW 228 "no pass-through follower moved"
+    }
+    utl::info FLW 227 "$moved pass-through followers put beside their registers,\
+ the furthest [format %.1f $furthest] um away"
 }
