@@ -29,3 +29,18 @@ if {[info exists env(SLICE_BUILD)]
     && [file normalize $slice_views] ne [file normalize $env(SLICE_BUILD)/views]} {
     utl::error FLW 225 "slice views read from $slice_views, not from $env(SLICE_BUILD)/views"
 }
+
+# The ECO's incremental global route takes the options of the top's global
+# route stage (salu_GRT_OPTIONS and salu_GRT_ITERATIONS in the Makefile).
+# The top's first global route ends with overflow (2,363 on the build of
+# commit 438d51b), and with the router's defaults (50 congestion iterations,
+# no congestion allowed) the ECO's -end_incremental on that build ran on one
+# thread for more than an hour without ending, and was stopped.
+set eco_grt_options {-allow_congestion -congestion_iterations 5}
+rename ::global_route ::salu_eco_global_route
+proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+        lappend args {*}$::eco_grt_options
+    }
+    uplevel 1 [list ::salu_eco_global_route {*}$args]
+}
