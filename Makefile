@@ -4,6 +4,11 @@
 
 THREADS   ?= 8
 ROUTE_THREADS ?= 12
+# Detailed routing and the ECO stage of the top run alone on the machine
+# once the slice is built, on fourteen threads (102 minutes for the top's
+# route on twelve in the build of commit 438d51b).
+salu_row_ROUTE_THREADS ?= $(ROUTE_THREADS)
+salu_ROUTE_THREADS     ?= 14
 RTL_DIR   ?= rtl
 SDC_DIR   ?= constraints
 BUILD     := build
@@ -169,18 +174,18 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/sig/grt.sig
 
 $(BUILD)/$(1)/sig/route.sig: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/5_1_grt.odb $(LIB_SCRIPTS) flow/lib/route.tcl flow/$(1)/setup.tcl,\
-	    $(1) $(ROUTE_THREADS))
+	    $(1) $($(1)_ROUTE_THREADS))
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/sig/route.sig
-	$$(call openroad_stage,$(1),route.tcl,5_2_route,,$(ROUTE_THREADS))
+	$$(call openroad_stage,$(1),route.tcl,5_2_route,,$($(1)_ROUTE_THREADS))
 
 # The ECO reports every corner, and its repair sees them all.
 $(BUILD)/$(1)/sig/eco.sig: $(BUILD)/$(1)/5_2_route.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/5_2_route.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
-	    flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl,$(1) $(ROUTE_THREADS) $(CORNERS) $(SDC_VARS))
+	    flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl,$(1) $($(1)_ROUTE_THREADS) $(CORNERS) $(SDC_VARS))
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/sig/eco.sig
-	$$(call openroad_stage,$(1),eco.tcl,5_3_eco,$(CORNERS),$(ROUTE_THREADS))
+	$$(call openroad_stage,$(1),eco.tcl,5_3_eco,$(CORNERS),$($(1)_ROUTE_THREADS))
 
 $(BUILD)/$(1)/sig/final.sig: $(BUILD)/$(1)/5_3_eco.odb FORCE
 	$$(call signature,$(BUILD)/$(1)/5_3_eco.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
