@@ -48,6 +48,10 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 31  \-        salu        global    -542.4      \-          \-      \-        \-    \-          ``fifth_pass.rst``
 32  \-        salu        global    -15714.0    \-          \-      \-        \-    \-          ``fifth_pass.rst``
 33  438d51b   salu        route     \-          \-          \-      2363      0     \-          ``fifth_pass.rst``
+34  9d5df37   salu_row    final     +6.2        0           +5.8    0         0     2950.8      ``sixth_pass.rst``
+35  40305ff   salu        global    -213.4      -12917.0    \-      \-        \-    4777.6      ``sixth_pass.rst``
+36  40305ff   salu        place     -45.3       -1122.2     \-      \-        \-    5729.2      ``sixth_pass.rst``
+37  40305ff   salu        cts       +5.6        0           +1.2    \-        \-    6095.4      ``sixth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -100,3 +104,8 @@ Runs 30 to 32 are scratch global placements on four threads of the flow of
 ``438d51b`` with one change each: the inverters fixed beside their
 registers, no timing-driven net weights, and the placer's repair buffers
 not kept (diverged); their timing is the global placement stage's.
+
+Run 34 is the slice built again from synthesis in the sixth pass, with the
+flow's own figures after its final stage (hold at FF); they equal the
+flow's figures of run 22's build (``fifth_pass.rst``, section 1). Runs 35 to 37 are the top build of ``40305ff``, whose pass-through
+inverters follow their registers after global placement.

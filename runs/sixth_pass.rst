@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. sixth_pass.rst : the hash cycle on the extracted top, followers of the pass-through registers
+.. ===========================================================================
+
+====================================
+Run record: sixth pass
+====================================
+
+1 The top build of ``438d51b`` on its extraction
+================================================
+
+The routed database of the top's build of ``438d51b`` (``5_2_route.odb``,
+fifth pass) was extracted in an OpenROAD session (``extract_parasitics``,
+written with ``write_spef`` and read back with ``read_spef``) and timed at
+SS with the clock tree propagated. Parasitics extracted in the session and
+not written and read back did not annotate the timer: the same session
+reported +97.7 ps, which is not a figure of the design.
+
+On the read-back SPEF setup at SS was -103.5 ps, total -18,789.5 ps. The
+worst paths were:
+
+* ``key_mask[232]`` to ``u_hash.crc_value[46]``, -103.5 ps. The launch clock
+  arrives at 501.9 ps (late, derated) and the capture clock at 449.8 ps
+  (early), with 17.1 ps of pessimism removed: the two paths share the tree
+  only down to ``clk_registers_root``, at 111 ps. Each of the twelve copies
+  of the ``key_mask`` gates (four gates, three copies each) has its own
+  chain of 11 to 12 ``BUFx2`` delay cells, about 230 ps, so the 5% derates
+  act on about 370 ps of tree that the two ends do not share.
+* ``sample_key[222]`` to the CRC registers, -61.8 ps. ``sample_key`` is
+  held in the input-port registers, launched at 517 ps; their clock cannot
+  be moved, since the port skew is bounded at 5% of the period or 30 ps.
+* ``crc_value`` to ``u_row2`` request index, -0.3 ps: the CRC registers'
+  clock cannot be delayed to help the cycle before it.
+* Requests into group B, -95.8 ps, and the ``key_mask`` gates' enable
+  setup, -34 ps.
+
+So the hash cycle cannot be closed by moving clock arrivals: the cycle's
+wires are long (the hash logic spread over 39 to 401 um in x, tenth to
+ninetieth percentile), and placement is what limits it.
+
+2 The ECO stage's incremental global route
+==========================================
+
+The ECO stage (``flow/lib/eco.tcl``) routes its new and changed nets with
+``global_route -end_incremental``, which takes the router's defaults: 50
+congestion rounds and no overflow allowed. The top's first global route
+ends with overflow (2,363 in the build of ``438d51b``), so on that build the
+ECO's incremental route ran on one thread for more than an hour in the
+maze router without ending, and was stopped; a second attempt with the
+options below was still in it after 27 minutes when the machine was
+restarted, and its end is not known. The top's ECO script
+(``flow/salu/eco.tcl``) now gives the incremental route the top's global
+route options: overflow allowed and five congestion rounds.
+
+3 The slice built again
+=======================
+
+The build folder was empty at the start of this pass, so the slice was
+built again from synthesis with ``make salu_row-final views`` on commit
+``9d5df37`` (eight threads, detailed route and ECO on twelve, alone on the
+machine). Its stages gave the figures of the fifth pass: setup at SS +4.5 ps
+after the tree, +3.1 ps after the global route and +6.2 ps after the ECO,
+23,234 cells and 2,950.8 um2 of cell area. The detailed route took 1,687 s
+and the ECO 1,095 s (2,597 s and 1,432 s in the fifth pass, beside other
+runs). Its sign-off records of the fifth pass stand for this build.
+
+4 Followers of the pass-through registers
+=========================================
+
+The fifth pass left one item untried (``fifth_pass.rst``, section 5): the
+first build's global placement, with the inverter after each pass-through
+register moved beside its register right after it. ``anchor_passthru``
+(``flow/salu/repeaters.tcl``) now notes, for each of the 1,024 fixed
+registers, the inverter or buffer that it drives, and ``follow_registers``
+puts each beside its register once, when the timing-driven global placement
+ends; detailed placement legalizes them there. The inverters no longer join
+the registers' regions.
+
+The top was built with this change on commit ``40305ff`` (eight threads).
+Global placement (541 s) moved the 1,024 followers, the furthest by
+184.9 um. After detailed placement every follower stands within 2.3 um in x
+and 1.6 um in y of its register's east edge, and the ``salu_hash`` cells
+span 65.9 to 396.0 um in x (tenth to ninetieth percentile; 39 to 401 um in
+the build of ``438d51b``).
+
+==========  ==========  ===========  ==========  ============  ==========
+Stage       SS setup    SS TNS       FF hold     Hold buffers  Time
+==========  ==========  ===========  ==========  ============  ==========
+3_1_global  -213.4 ps   -12,917.0    \-          \-            541 s
+3_place     -45.3 ps    -1,122.2     \-          \-            373 s
+4_cts       +5.6 ps     0            +1.2 ps     1,886         1,219 s
+==========  ==========  ===========  ==========  ============  ==========
+
+The build of ``438d51b`` had -542.4 ps after global placement and
+-210.7 ps (total -14,757.3 ps) after placement.

@@ -23,15 +23,16 @@ build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
 PASS** in whole sign-off runs. The top is not: its last whole sign-off run
 (the build of commit `acedca2`) gives SIGNOFF FAIL, with setup, hold,
 transition and clock transition open (`signoff/pending`), and its build of
-this pass with the flow changes below is routed clean, its ECO and final
-stages not yet run to their end.
+this pass (commit `40305ff`) is in detailed routing.
 
 Slice, A0: the slice was built again from synthesis on the RTL of commit
 `d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
-19,134 cells against 19,115), with the ECO stage now in its chain (24 hold
+19,134 cells against 19,115), with the ECO stage in its chain (24 hold
 buffers on the extracted route). Its whole `signoff run
 signoff/salu_row.toml --record` gives SIGNOFF PASS with 28 checks passed
 (`runs/salu_row_signoff.txt`, `runs/signoff.csv`, `runs/fifth_pass.rst`).
+The slice built again from synthesis on commit `9d5df37` gives the same
+stage figures (`runs/sixth_pass.rst`, section 3).
 
 Slice, B0: `make b0-salu_row` runs the B0 ECO (hold uncertainty 10 ps,
 data transition 75 ps) on the signed-off A0 slice. It changed 2.32% of the
@@ -43,29 +44,31 @@ passed, the `[frozen]` check among them (`runs/salu_row_b0_signoff.txt`).
 The hand-off views of the slice in both revisions build and load
 (`make handoff-A0-salu_row handoff-B0-salu_row`, checks 11 of 11 each).
 
-Top: the causes of the last build's misses were traced, and the flow
-changed (`runs/fifth_pass.rst`, section 2):
+Top: the causes of the earlier builds' misses were traced and the flow
+changed (`runs/fifth_pass.rst`, section 2; `runs/sixth_pass.rst`):
 
 * the pass-through pins of a bit stand at one height on both edges, and
   its registers are fixed at that height before the repeaters are planned;
-  the inverter after each register now stays in its strip (it was pushed
-  out of the strip's region, up to 100 um off its line);
+  the inverter or buffer after each register is put beside it once global
+  placement ends (it had been pushed up to 100 um off its line, and joining
+  it to the register's region spread the hash logic);
 * the `salu_min4` boxes are 60 um long (global placement diverged in the
   40 um boxes on a scratch run);
 * clock-gate copies are binned in squares (a request-gate leaf net had
   registers 116 um apart);
-* the ECO stage repairs setup on the extracted wires as well (on a copy of
-  the last build: -143.4 ps to +5.0 ps before the route of the new cells).
+* the ECO stage repairs setup on the extracted wires as well, and its
+  incremental global route takes the top's options (overflow allowed, five
+  rounds).
 
-The build of these changes (`438d51b`) has -95.2 ps of setup at SS after
-the global route's repair (-107.1 ps in the last build at that stage),
-+9.8 ps of hold at FF and 2,363 of overflow; the hash cycle came out worse
-than in the pass's first build (the placement of the hash logic follows
-that of the pass-through inverters; not yet understood). Its detailed
-route ended clean in 6,101 s on twelve threads. Its ECO's setup repair on
-the extracted wires took setup at SS from -99.8 ps to -47.9 ps (5
-endpoints, all on the hash cycle) with 4.40% of the cells changed; the
-ECO's route, the final stage and the sign-off run are still to come.
+The extracted build of `438d51b` (`runs/sixth_pass.rst`, section 1) showed
+that its hash cycle (-103.5 ps) came from the hash logic's placement, not
+from the clock tree. The build of `40305ff`, with the followers, has
+-45.3 ps of setup at SS after placement (-210.7 ps in the build of
+`438d51b`), +5.6 ps of setup at SS and +1.2 ps of hold at FF after the
+clock tree, and -109.0 ps at SS after the global route's repair, on the
+conservative-update loop into group B and on requests (20 endpoints), with
+2,037 of overflow; the hash cycle is no longer among the worst paths. Its
+detailed route, ECO, final stage and sign-off run are still to come.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
@@ -154,8 +157,8 @@ inputs changes.
 | `make scan-sim`       | Scan shift simulation through every chain of both levels         |
 | `make ci`             | The CI sequence                                                  |
 
-`THREADS` (default 8), `ROUTE_THREADS` (default 12, for detailed routing)
-and the B0 ECO's threads (`B0_ECO_THREADS_salu_row` 4, `B0_ECO_THREADS_salu`
+`THREADS` (default 8), `ROUTE_THREADS` (default 12, for detailed routing
+and the ECO stage; the top's `salu_ROUTE_THREADS` is 14) and the B0 ECO's threads (`B0_ECO_THREADS_salu_row` 4, `B0_ECO_THREADS_salu`
 12) are pinned, because the placer's and router's results depend on them: any
 target that depends on a stage's database (`floorplan-final-salu_row` too)
 rebuilds that stage and every later one when it is given another count. The
