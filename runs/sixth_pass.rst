@@ -89,7 +89,19 @@ Stage       SS setup    SS TNS       FF hold     Hold buffers  Time
 3_1_global  -213.4 ps   -12,917.0    \-          \-            541 s
 3_place     -45.3 ps    -1,122.2     \-          \-            373 s
 4_cts       +5.6 ps     0            +1.2 ps     1,886         1,219 s
+5_1_grt     -109.0 ps   -8,801.1     +10.0 ps    2,340         1,091 s
 ==========  ==========  ===========  ==========  ============  ==========
 
 The build of ``438d51b`` had -542.4 ps after global placement and
 -210.7 ps (total -14,757.3 ps) after placement.
+
+After the global route's repair on its parasitics (overflow 2,037 after
+five rounds, 1,263 of it on M6) the worst paths at SS are the
+conservative-update loop into group B (``u_row5`` and ``u_row7``
+``cm_min``, -109.0 ps; the ``u_min4_b`` result passes through a chain of
+seven repair buffers on its way to the rows) and requests into group B
+(``req_operand[115]``, -98.6 ps), 20 endpoints in all; the hash cycle is
+not among them. 1,363 pins are over the transition limit on the route's
+parasitics, the worst on planned pass-through segments of about 107 um
+(``repeater5331/A``, 331.2 ps, at 40 um in height), which repair leaves to
+the ECO on the extracted wires.

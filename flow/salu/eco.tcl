@@ -39,8 +39,45 @@ if {[info exists env(SLICE_BUILD)]
 set eco_grt_options {-allow_congestion -congestion_iterations 5}
 rename ::global_route ::salu_eco_global_route
 proc ::global_route {args} {
+    if {"-start_incremental" in $args} {
+        release_planned_nets
+    }
     if {"-end_incremental" in $args} {
         lappend args {*}$::eco_grt_options
     }
     uplevel 1 [list ::salu_eco_global_route {*}$args]
+}
+
+# The planned repeater nets of the pass-through bus (flow/salu/repeaters.tcl)
+# are kept from repair until the routed wires are extracted; the ECO's
+# repair, which starts with the incremental route, may then buffer them.
+# Where the global route found M6 full over the slices it took such a net
+# round them on M2 and M3: in the build of commit 40305ff, 984 repeater pins
+# were over the transition limit on the global route's parasitics, the worst
+# (repeater5331/A, 331.2 ps) on a segment that runs 103 um on M2 along the
+# die's south edge, 37 um below its repeaters.
+proc release_planned_nets {} {
+    global repeater_nets
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isDoNotTouch]} {
+            continue
+        }
+        set planned [string match repeater_net* [$net getName]]
+        foreach pattern $repeater_nets {
+            if {[string match $pattern [$net getName]]} {
+                set planned 1
+            }
+        }
+        if {!$planned} {
+            utl::error FLW 230 "net [$net getName] is kept from repair and is no planned net"
+        }
+        $net setDoNotTouch 0
+        incr released
+    }
+    # A later revision starts from a database whose nets were released.
+    if {$released == 0 && ![info exists ::env(ECO_SOURCE)]} {
+        utl::error FLW 231 "no planned net found to release"
+    }
+    utl::info FLW 229 "$released planned nets released for repair"
 }
