@@ -105,3 +105,53 @@ not among them. 1,363 pins are over the transition limit on the route's
 parasitics, the worst on planned pass-through segments of about 107 um
 (``repeater5331/A``, 331.2 ps, at 40 um in height), which repair leaves to
 the ECO on the extracted wires.
+
+5 The ECO of the build of ``40305ff``
+=====================================
+
+The detailed route on fourteen threads ended clean (no violation, no
+antenna violation) in 5,542 s. The planned pass-through nets were kept from
+repair in the stages before; the global route's parasitics showed why that
+no longer holds at the ECO: where M6 is full over the slices the router
+took such a segment round them, ``repeater_net5331`` for instance 103 um on
+M2 along the die's south edge, 37 um below its repeaters at 40 um in height.
+The top's ECO script now releases the 2,050 planned nets when the repair
+starts (``release_planned_nets`` in ``flow/salu/eco.tcl``; FLW 230 stops
+the stage if a kept net is not a planned one, seen to fail on a copy of the
+global route's database with another net kept).
+
+On the extracted route the ECO's repair found 1,518 transition violations
+(10% margin) and inserted 2,470 buffers on 1,511 nets, resizing 382 cells.
+Its setup repair then took setup at SS from -117.2 ps (415 endpoints; the
+conservative-update loop into ``u_row7`` and requests into group B worst,
+the hash cycle's CRC registers among the worst once those were repaired) to +5.0 ps with 1,414 resizings
+(684 up, 730 threshold swaps), 283 pin swaps and 2 buffers, and hold repair
+added 163 buffers (hold from -2.3 ps to +5.0 ps, on the west pass-through
+registers). The ECO changed 8.30%
+of 49,567 cells (2,472 repair buffers, 163 hold buffers, 1,480 resized,
+1,923 rewired), under the A0 stage's bound of 10%, and destroyed the wires
+of 4,214 nets. These figures are the repair's own: the new nets have no
+extracted wires during the repair.
+
+The ECO then entered its incremental global route (``global_route
+-end_incremental`` with overflow allowed and five rounds) at about 16:00 on
+one thread. Stack samples taken with a debugger at about 11 and 29 minutes
+(four in all) found it each time in the router's maze routing
+(``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``); it had not
+ended after 40 minutes, when these records were written, so the ECO's
+detailed route, the final stage and the sign-off run of this build are
+still to come.
+
+6 Open
+======
+
+* The top build of ``40305ff``: the ECO's incremental global route, its
+  detailed route, the final stage and the whole sign-off run.
+* The ECO's incremental global route on the top: with overflow allowed and
+  five rounds it still runs in maze routing for more than 40 minutes on
+  6,852 touched nets. Not tried: a whole global route in place of the
+  incremental one, with the untouched nets keeping their detailed wires.
+* M6 over the slices: the global route sends planned pass-through segments
+  round the slices on M2 where M6 is full; the ECO now buffers them, which
+  adds cells.
+* Revision B0 of the top, its hand-off views, and release 1.0.

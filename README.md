@@ -23,7 +23,7 @@ build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
 PASS** in whole sign-off runs. The top is not: its last whole sign-off run
 (the build of commit `acedca2`) gives SIGNOFF FAIL, with setup, hold,
 transition and clock transition open (`signoff/pending`), and its build of
-this pass (commit `40305ff`) is in detailed routing.
+this pass (commit `40305ff`) is routed clean, its ECO not ended.
 
 Slice, A0: the slice was built again from synthesis on the RTL of commit
 `d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
@@ -68,7 +68,15 @@ from the clock tree. The build of `40305ff`, with the followers, has
 clock tree, and -109.0 ps at SS after the global route's repair, on the
 conservative-update loop into group B and on requests (20 endpoints), with
 2,037 of overflow; the hash cycle is no longer among the worst paths. Its
-detailed route, ECO, final stage and sign-off run are still to come.
+detailed route ended clean in 5,542 s on fourteen threads. Its ECO, which
+now also releases the planned pass-through nets for repair (the global
+route took some of them round full M6 on M2, 984 repeater pins over the
+transition limit), repaired 1,518 transition violations on the extracted
+route and took setup at SS from -117.2 ps to +5.0 ps and hold to +5.0 ps in
+the repair's own figures, changing 8.30% of the cells; its incremental
+global route was still running when these records were written, so the
+final stage and the sign-off run are still to come
+(`runs/sixth_pass.rst`).
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
@@ -104,15 +112,20 @@ Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS); the slice's
 revision B0 (ECO within 3%, its limit check, SIGNOFF PASS); the slice's
 hand-off views of both revisions with their load check; the causes of the
 top's straight-line, group-centre and leaf-net misses (flow changed); setup
-repair in the ECO stage; the floorplan check of the top's outline; the
-top's clock tree; the grid and DRC; the pass-through cycle; the ECO stage
-in the chain; CI.
+repair in the ECO stage; the floorplan check of
+the top's outline; the top's clock tree; the grid and DRC; the
+pass-through cycle; the ECO stage in the chain; CI.
 
 Open: the top's A0 sign-off (setup, hold, transition, clock transition and
-gate-level runs on a new build; the build of `438d51b` is to be finished),
-the hash cycle's placement, the cell count (20,307 of the last build's
-buffers came from transition and placement repair), the top's B0, the
-top's hand-off views, release 1.0.
+gate-level runs; the build of `40305ff` is to be finished: its ECO's
+incremental global route runs single-threaded for more than half an hour on
+the top, and its end was not seen), the hash cycle on extracted wires
+(its placement is improved: it is not among the 20 worst endpoints of the
+global route of `40305ff`), the M6 congestion over the slices that
+sends planned pass-through segments round on M2, the cell count (20,307 of
+the buffers of the last build with a whole sign-off run came from transition and placement
+repair; the ECO of `40305ff` adds 2,472 more), the top's B0, the top's
+hand-off views, release 1.0.
 
 ## Required tools
 
