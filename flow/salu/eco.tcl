@@ -30,19 +30,28 @@ if {[info exists env(SLICE_BUILD)]
     utl::error FLW 225 "slice views read from $slice_views, not from $env(SLICE_BUILD)/views"
 }
 
-# The ECO's incremental global route takes the options of the top's global
-# route stage (salu_GRT_OPTIONS and salu_GRT_ITERATIONS in the Makefile).
-# The top's first global route ends with overflow (2,363 on the build of
-# commit 438d51b), and with the router's defaults (50 congestion iterations,
-# no congestion allowed) the ECO's -end_incremental on that build ran on one
-# thread for more than an hour without ending, and was stopped.
+# The ECO's global route of its touched nets is a whole global route with
+# the options of the top's global route stage (salu_GRT_OPTIONS and
+# salu_GRT_ITERATIONS in the Makefile), not an incremental one. The global
+# router leaves every net that has detailed wires as it is (their wires
+# block its tracks, their guides stay), and routes only the nets whose
+# wires the ECO destroyed. On the routed top of commit 40305ff the
+# incremental route (global_route -end_incremental, with overflow allowed
+# and five rounds) ran on one thread in maze routing for more than
+# 55 minutes on 6,852 touched nets without ending; on a copy of the same
+# database with the wires of 4,197 signal nets destroyed, the whole global
+# route took 39 s, kept the guides of all 47,200 routed nets and gave
+# guides to the 4,197. The repair reads extracted parasitics, not the
+# global route's, so it needs no incremental route beside it.
 set eco_grt_options {-allow_congestion -congestion_iterations 5}
 rename ::global_route ::salu_eco_global_route
 proc ::global_route {args} {
     if {"-start_incremental" in $args} {
         release_planned_nets
+        return
     }
     if {"-end_incremental" in $args} {
+        set args [lsearch -all -inline -not -exact $args -end_incremental]
         lappend args {*}$::eco_grt_options
     }
     uplevel 1 [list ::salu_eco_global_route {*}$args]
@@ -50,7 +59,8 @@ proc ::global_route {args} {
 
 # The planned repeater nets of the pass-through bus (flow/salu/repeaters.tcl)
 # are kept from repair until the routed wires are extracted; the ECO's
-# repair, which starts with the incremental route, may then buffer them.
+# repair may then buffer them (released where the lib script starts its
+# incremental route, just before the repair).
 # Where the global route found M6 full over the slices it took such a net
 # round them on M2 and M3: in the build of commit 40305ff, 984 repeater pins
 # were over the transition limit on the global route's parasitics, the worst
