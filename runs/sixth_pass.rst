@@ -137,20 +137,22 @@ The ECO then entered its incremental global route (``global_route
 -end_incremental`` with overflow allowed and five rounds) at about 16:00 on
 one thread. Stack samples taken with a debugger at about 11 and 29 minutes
 (four in all) found it each time in the router's maze routing
-(``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``); it had not
-ended after 40 minutes, when these records were written, so the ECO's
-detailed route, the final stage and the sign-off run of this build are
-still to come.
+(``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes``). On copies
+of the routed database in sessions of their own: a whole ``global_route``
+routes no net that has detailed wires (0 nets routed, 11 s), and with the
+wires of 4,197 signal nets (one in twelve) destroyed it routed those 4,197
+in 39 s (overflow 710, five rounds), kept the guides of all 47,200 routed
+nets and gave guides to the 4,197. The ECO was stopped after 58 minutes in
+its incremental route, and the top's ECO script now runs a whole global
+route with the stage's options in its place (the repair reads the
+extracted parasitics, so no incremental route runs beside it). The ECO
+was started again with this change (commit ``5bc2f4e``).
 
 6 Open
 ======
 
-* The top build of ``40305ff``: the ECO's incremental global route, its
+* The top build of ``40305ff``: the ECO with the whole global route, its
   detailed route, the final stage and the whole sign-off run.
-* The ECO's incremental global route on the top: with overflow allowed and
-  five rounds it still runs in maze routing for more than 40 minutes on
-  6,852 touched nets. Not tried: a whole global route in place of the
-  incremental one, with the untouched nets keeping their detailed wires.
 * M6 over the slices: the global route sends planned pass-through segments
   round the slices on M2 where M6 is full; the ECO now buffers them, which
   adds cells.

@@ -73,10 +73,12 @@ now also releases the planned pass-through nets for repair (the global
 route took some of them round full M6 on M2, 984 repeater pins over the
 transition limit), repaired 1,518 transition violations on the extracted
 route and took setup at SS from -117.2 ps to +5.0 ps and hold to +5.0 ps in
-the repair's own figures, changing 8.30% of the cells; its incremental
-global route was still running when these records were written, so the
-final stage and the sign-off run are still to come
-(`runs/sixth_pass.rst`).
+the repair's own figures, changing 8.30% of the cells. Its incremental
+global route ran for 58 minutes in maze routing without ending and was
+stopped; a whole global route of the unrouted nets takes 39 s on a copy,
+and the top's ECO now runs that instead (commit `5bc2f4e`). The ECO was
+started again; its route, the final stage and the sign-off run are still
+to come (`runs/sixth_pass.rst`).
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
@@ -117,9 +119,8 @@ the top's outline; the top's clock tree; the grid and DRC; the
 pass-through cycle; the ECO stage in the chain; CI.
 
 Open: the top's A0 sign-off (setup, hold, transition, clock transition and
-gate-level runs; the build of `40305ff` is to be finished: its ECO's
-incremental global route runs single-threaded for more than half an hour on
-the top, and its end was not seen), the hash cycle on extracted wires
+gate-level runs; the build of `40305ff` is to be finished from its ECO),
+the hash cycle on extracted wires
 (its placement is improved: it is not among the 20 worst endpoints of the
 global route of `40305ff`), the M6 congestion over the slices that
 sends planned pass-through segments round on M2, the cell count (20,307 of
@@ -176,8 +177,9 @@ and the ECO stage; the top's `salu_ROUTE_THREADS` is 14) and the B0 ECO's thread
 target that depends on a stage's database (`floorplan-final-salu_row` too)
 rebuilds that stage and every later one when it is given another count. The
 slice takes about an hour to GDS, 33 to 38 minutes of it in detailed
-routing; the top about three and a half hours from its floorplan, two of
-them in detailed routing. Give `-o build/salu_row/6_final.odb` to a make
+routing; the top about two and a half hours from its floorplan to the end
+of its detailed route, 92 minutes of it in detailed routing on fourteen
+threads (build of `40305ff`), and then its ECO and final stage. Give `-o build/salu_row/6_final.odb` to a make
 of the slice's views or of the top when only those are wanted, so that make
 does not consider the slice's stages. Do not edit a flow script while a stage runs: the tool
 reads its script as it goes.
