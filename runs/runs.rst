@@ -53,6 +53,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 36  40305ff   salu        place     -45.3       -1122.2     \-      \-        \-    5729.2      ``sixth_pass.rst``
 37  40305ff   salu        cts       +5.6        0           +1.2    \-        \-    6095.4      ``sixth_pass.rst``
 38  40305ff   salu        grt       -109.0      -8801.1     +10.0   2037      \-    6214.2      ``sixth_pass.rst``
+39  40305ff   salu        route     \-          \-          \-      2037      0     \-          ``sixth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -109,4 +110,5 @@ not kept (diverged); their timing is the global placement stage's.
 Run 34 is the slice built again from synthesis in the sixth pass, with the
 flow's own figures after its final stage (hold at FF); they equal the
 flow's figures of run 22's build (``fifth_pass.rst``, section 1). Runs 35 to 38 are the top build of ``40305ff``, whose pass-through
-inverters follow their registers after global placement.
+inverters follow their registers after global placement, and run 39 its
+detailed route, with the router's own violation count.

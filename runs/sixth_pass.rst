@@ -146,7 +146,12 @@ nets and gave guides to the 4,197. The ECO was stopped after 58 minutes in
 its incremental route, and the top's ECO script now runs a whole global
 route with the stage's options in its place (the repair reads the
 extracted parasitics, so no incremental route runs beside it). The ECO
-was started again with this change (commit ``5bc2f4e``).
+was started again with this change (commit ``5bc2f4e``): its repair gave
+the same figures as before, its whole global route of the touched nets
+ended within about a minute (with congestion), and its detailed route
+(fourteen threads) was in its first pass, 10,009 violations at 30% after
+11 minutes, when these records were written. Like the slice's, the ECO's
+detailed route passes over the whole die.
 
 6 Open
 ======

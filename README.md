@@ -77,8 +77,9 @@ the repair's own figures, changing 8.30% of the cells. Its incremental
 global route ran for 58 minutes in maze routing without ending and was
 stopped; a whole global route of the unrouted nets takes 39 s on a copy,
 and the top's ECO now runs that instead (commit `5bc2f4e`). The ECO was
-started again; its route, the final stage and the sign-off run are still
-to come (`runs/sixth_pass.rst`).
+started again: its global route now ends in about a minute, and its
+detailed route, the final stage and the sign-off run are still to come
+(`runs/sixth_pass.rst`).
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
