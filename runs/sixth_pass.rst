@@ -95,6 +95,11 @@ Stage       SS setup    SS TNS       FF hold     Hold buffers  Time
 The build of ``438d51b`` had -542.4 ps after global placement and
 -210.7 ps (total -14,757.3 ps) after placement.
 
+The placed top of this build is drawn in ``salu_placed_40305ff.png``
+(``make build/salu/placed.png``): the hash, ingress and collect logic in
+the north strip, the ``salu_min4`` groups in the central channel, and the
+pass-through registers with their followers in the west and east strips.
+
 After the global route's repair on its parasitics (overflow 2,037 after
 five rounds, 1,263 of it on M6) the worst paths at SS are the
 conservative-update loop into group B (``u_row5`` and ``u_row7``
