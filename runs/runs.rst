@@ -54,6 +54,8 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 37  40305ff   salu        cts       +5.6        0           +1.2    \-        \-    6095.4      ``sixth_pass.rst``
 38  40305ff   salu        grt       -109.0      -8801.1     +10.0   2037      \-    6214.2      ``sixth_pass.rst``
 39  40305ff   salu        route     \-          \-          \-      2037      0     \-          ``sixth_pass.rst``
+40  40305ff   salu        eco       \-          \-          \-      \-        25    \-          ``sixth_pass.rst``
+41  038886c   salu_row    b0        +6.2        0           +1.3    0         0     \-          ``sixth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -112,3 +114,9 @@ flow's own figures after its final stage (hold at FF); they equal the
 flow's figures of run 22's build (``fifth_pass.rst``, section 1). Runs 35 to 38 are the top build of ``40305ff``, whose pass-through
 inverters follow their registers after global placement, and run 39 its
 detailed route, with the router's own violation count.
+Run 40 is the ECO stage of that build: the repair's figures are in
+``sixth_pass.rst`` (section 5), and the violation count is the detailed
+router's after its 27th iteration; the route, not converging, was
+stopped in its 28th (section 6). Run 41 is the slice's B0 ECO built again on the slice
+of run 34, with the figures of its ECO report on the flow's extraction
+(setup at SS, hold at FF).

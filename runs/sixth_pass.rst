@@ -158,11 +158,84 @@ ended within about a minute (with congestion), and its detailed route
 11 minutes, when these records were written. Like the slice's, the ECO's
 detailed route passes over the whole die.
 
-6 Open
+6 The ECO's detailed route of the build of ``40305ff``
+=====================================================
+
+The build folder kept the routed top of ``40305ff`` from the pass before,
+and ``make salu-final -o build/salu_row/6_final.odb`` started the ECO
+stage again from it (its inputs' signatures unchanged; fourteen threads).
+The repair gave the figures of section 5 once more (FLW-0214: 2,472 repair
+buffers, 163 hold buffers, 1,480 resized, 1,923 rewired, 8.30% of 49,567
+cells; wires of 4,214 nets destroyed, 6,852 nets touched), and the whole
+global route of the touched nets ended with congestion (GRT-0115) within
+about a minute. The detailed route (``detailed_route -droute_end_iter 64``)
+then gave the following violation counts, from its log
+(``build/salu/logs/5_3_eco.droute.log``), with the time of each iteration.
+
+=========  ================  ==========  ==========
+Iteration  Kind              Violations  Time
+=========  ================  ==========  ==========
+0          optimization      36,780      35.0 min
+1          optimization      2,991       34.3 min
+2          optimization      1,888       8.7 min
+3          optimization      478         8.0 min
+4          optimization      237         4.2 min
+5 to 10    optimization      191 to 77   28.8 min
+11 to 16   guides, stubborn  77 to 30    76.8 min
+17 to 27   mixed             30 to 23    63.0 min
+28         guides            \-          stopped
+=========  ================  ==========  ==========
+
+The top's first detailed route of the same build (section 5) began with
+16,834 violations and was clean after its seventh iteration. From the
+ninth iteration on, the ECO's route ran on one thread most of the time
+(load average 1.0), that is, on a few tiles of the die, and from the
+seventeenth to the 27th iteration it stayed between 23 and 30 violations.
+It was not converging, and it was stopped in its 28th iteration, after
+260 minutes of detailed routing, with no database written (the stage
+writes ``5_3_eco-failed.odb`` only when the route ends), so that run left
+nothing for the final stage.
+
+The router writes its violation report only when it ends, so the place
+of the last violations is not known. A scratch copy of the ECO (the
+stage's script with its detailed route replaced by a write of the
+database, eight threads) kept the database after the repair and the
+global route of the touched nets: there all 54,032 nets with two pins or
+more have guides, 47,183 of them have wires (1,033 clock nets), and the
+6,849 new and touched nets have guides but no wires. The ECO's route
+therefore threads those 6,849 nets between 46,150 routed signal nets, and
+it began with more than twice the first route's violations. The first route of the same
+build, all nets from their guides, converged in seven iterations.
+
+The top's ECO script now destroys the wires of every signal net before its
+detailed route and routes them all from their guides (the global route's
+guides of the routed nets stay, and the ECO's global route gives guides to
+the others); the clock nets keep their wires, since the repair timed the
+tree as routed and revision B0 freezes it (``flow/salu/eco.tcl``: FLW 233
+counts the nets, FLW 232 stops the stage if a signal net has no guide,
+seen to fail on the scratch database with one net's guides removed). The
+change is expected to cost about as long as the first route (5,542 s); the
+ECO was started again with it.
+
+7 Revision B0 of the slice, built again
+=======================================
+
+``make b0-salu_row -o build/salu_row/6_final.odb`` built the slice's B0
+ECO, final stage and views again (four threads for the ECO, beside the
+top's ECO route; 3,748 s). The round gave the figures of the fifth pass:
+90 transition buffers, 445 hold buffers and 4 resized of 23,234 cells
+(2.32%), a clean route, and on its extraction setup at SS +6.2 ps, hold at
+FF +0.8 ps before and +1.3 ps after, 42 pins over 75 ps at SS before and
+none after (worst 72.6 ps). The sign-off records of that build in the fifth
+pass stand for it.
+
+8 Open
 ======
 
-* The top build of ``40305ff``: the ECO with the whole global route, its
-  detailed route, the final stage and the whole sign-off run.
+* The top build of ``40305ff``: the ECO's detailed route did not converge
+  (23 to 30 violations over eleven iterations, 260 minutes in all); the
+  ECO with every signal net routed again from its guides, the final stage
+  and the whole sign-off run.
 * M6 over the slices: the global route sends planned pass-through segments
   round the slices on M2 where M6 is full; the ECO now buffers them, which
   adds cells.

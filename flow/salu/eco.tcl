@@ -91,3 +91,39 @@ proc release_planned_nets {} {
     }
     utl::info FLW 229 "$released planned nets released for repair"
 }
+
+# The ECO's detailed route starts from the guides of every signal net, with
+# no signal wire left. On the routed top of commit 40305ff the route of the
+# 6,849 new and touched nets among the 46,150 routed signal nets kept began
+# with 36,780 violations and stayed between 23 and 30 from its 17th to its
+# 26th iteration, on one thread most of the time (about four and a half
+# hours, stopped without a database), while the first route of the same
+# build, all nets from their guides, began with 16,834 and was clean after
+# its seventh iteration (5,542 s). The global route above gives guides to
+# the unrouted nets and keeps the guides of the routed ones, so every signal
+# net has guides here (FLW 232 otherwise). The clock nets keep their wires:
+# the repair timed the tree as routed, and B0 freezes it.
+rename ::detailed_route ::salu_eco_detailed_route
+proc ::detailed_route {args} {
+    set destroyed 0
+    set unguided {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] >= 2
+            && [llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    if {[llength $unguided]} {
+        utl::error FLW 232 "[llength $unguided] signal nets without guides: [lrange $unguided 0 9]"
+    }
+    utl::info FLW 233 "ECO: wires of all $destroyed routed signal nets destroyed, detailed route from the guides"
+    uplevel 1 [list ::salu_eco_detailed_route {*}$args]
+}

@@ -23,7 +23,9 @@ build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
 PASS** in whole sign-off runs. The top is not: its last whole sign-off run
 (the build of commit `acedca2`) gives SIGNOFF FAIL, with setup, hold,
 transition and clock transition open (`signoff/pending`), and its build of
-this pass (commit `40305ff`) is routed clean, its ECO not ended.
+this pass (commit `40305ff`) is routed clean, but the detailed route of
+its ECO did not converge (23 to 30 violations over its last eleven
+iterations), so it has no final database yet.
 
 Slice, A0: the slice was built again from synthesis on the RTL of commit
 `d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
@@ -41,7 +43,8 @@ cells (90 transition and 445 hold buffers, 4 resized, none moved), and
 setup not negative at any corner). The whole `signoff run
 signoff/salu_row_b0.toml --record` gives SIGNOFF PASS with 29 checks
 passed, the `[frozen]` check among them (`runs/salu_row_b0_signoff.txt`).
-The hand-off views of the slice in both revisions build and load
+Its ECO, built again in the sixth pass, gave the same figures
+(`runs/sixth_pass.rst`, section 7). The hand-off views of the slice in both revisions build and load
 (`make handoff-A0-salu_row handoff-B0-salu_row`, checks 11 of 11 each).
 
 Top: the causes of the earlier builds' misses were traced and the flow
@@ -77,9 +80,16 @@ the repair's own figures, changing 8.30% of the cells. Its incremental
 global route ran for 58 minutes in maze routing without ending and was
 stopped; a whole global route of the unrouted nets takes 39 s on a copy,
 and the top's ECO now runs that instead (commit `5bc2f4e`). The ECO was
-started again: its global route now ends in about a minute, and its
-detailed route, the final stage and the sign-off run are still to come
-(`runs/sixth_pass.rst`).
+started again: its global route now ends in about a minute, but its
+detailed route (fourteen threads) began with 36,780 violations (16,834 in
+the build's first route), was at 77 after eleven iterations and stayed
+between 23 and 30 from the seventeenth to the 27th, mostly on one thread;
+it was stopped after 260 minutes with no database
+(`runs/sixth_pass.rst`, section 6). The top's ECO now routes every signal net
+again from its guides, keeping the clock wires, as the first route did
+(all nets from their guides, clean after seven iterations); the ECO was
+started again with it. The final stage and the sign-off run
+of this build are still to come.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
@@ -126,8 +136,8 @@ the hash cycle on extracted wires
 global route of `40305ff`), the M6 congestion over the slices that
 sends planned pass-through segments round on M2, the cell count (20,307 of
 the buffers of the last build with a whole sign-off run came from transition and placement
-repair; the ECO of `40305ff` adds 2,472 more), the top's B0, the top's
-hand-off views, release 1.0.
+repair; the ECO of `40305ff` adds 2,472 more), the ECO's detailed route on the top (not converging on the build of
+`40305ff`), the top's B0, the top's hand-off views, release 1.0.
 
 ## Required tools
 
