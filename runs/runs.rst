@@ -56,6 +56,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 39  40305ff   salu        route     \-          \-          \-      2037      0     \-          ``sixth_pass.rst``
 40  40305ff   salu        eco       \-          \-          \-      \-        25    \-          ``sixth_pass.rst``
 41  038886c   salu_row    b0        +6.2        0           +1.3    0         0     \-          ``sixth_pass.rst``
+42  e0a3b20   salu        eco       \-          \-          \-      \-        57    \-          ``sixth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -120,3 +121,6 @@ router's after its 27th iteration; the route, not converging, was
 stopped in its 28th (section 6). Run 41 is the slice's B0 ECO built again on the slice
 of run 34, with the figures of its ECO report on the flow's extraction
 (setup at SS, hold at FF).
+Run 42 is the same ECO with every signal net routed again from its guides;
+its violation count is the router's after its eighth iteration, the route
+still running when the records were written.

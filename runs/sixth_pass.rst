@@ -215,7 +215,34 @@ tree as routed and revision B0 freezes it (``flow/salu/eco.tcl``: FLW 233
 counts the nets, FLW 232 stops the stage if a signal net has no guide,
 seen to fail on the scratch database with one net's guides removed). The
 change is expected to cost about as long as the first route (5,542 s); the
-ECO was started again with it.
+ECO was started again with it (commit ``e0a3b20``). Its repair gave the
+same figures, FLW-0233 counted 46,150 signal nets' wires destroyed, and
+its detailed route gave the following counts.
+
+=========  ================  ==========  ==========  ====================
+Iteration  Kind              Violations  Time        First route
+=========  ================  ==========  ==========  ====================
+0          optimization      21,549      35.5 min    16,834
+1          optimization      2,444       46.3 min    3,234
+2          optimization      1,465       11.4 min    2,532
+3          optimization      330         7.9 min     108
+4          optimization      199         5.2 min     17
+5          optimization      133         3.5 min     3
+6          optimization      96          2.4 min     3
+7          guides            96          11.4 min    0 (stubborn)
+8          stubborn          57          10.5 min    \-
+=========  ================  ==========  ==========  ====================
+
+It converges faster than the route of the touched nets alone (57 against
+149 violations after the eighth iteration), but from the fifth iteration
+on it falls behind the first route, and its guides and stubborn-tile
+iterations run on a few threads, which suggests that the last violations
+lie in a few places; where they are, and whether the ECO's cells cause
+them, has not been read. The
+run was still in its ninth iteration when this session's records were
+written, and the session's end stops it. The next step is to read where
+those violations are (the router's report at its end, or a report every
+few iterations) and to move or resize the ECO's cells there.
 
 7 Revision B0 of the slice, built again
 =======================================
@@ -233,9 +260,10 @@ pass stand for it.
 ======
 
 * The top build of ``40305ff``: the ECO's detailed route did not converge
-  (23 to 30 violations over eleven iterations, 260 minutes in all); the
-  ECO with every signal net routed again from its guides, the final stage
-  and the whole sign-off run.
+  (23 to 30 violations over eleven iterations, 260 minutes in all); with
+  every signal net routed again from its guides it had 57 violations after
+  eight iterations and was still running at the session's end; the place
+  of the last violations, the final stage and the whole sign-off run.
 * M6 over the slices: the global route sends planned pass-through segments
   round the slices on M2 where M6 is full; the ECO now buffers them, which
   adds cells.

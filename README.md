@@ -88,7 +88,10 @@ it was stopped after 260 minutes with no database
 (`runs/sixth_pass.rst`, section 6). The top's ECO now routes every signal net
 again from its guides, keeping the clock wires, as the first route did
 (all nets from their guides, clean after seven iterations); the ECO was
-started again with it. The final stage and the sign-off run
+started again with it: 21,549 violations in its first iteration, 57
+after its eighth (the first route had none after its seventh), still
+running when these records were written; where its last violations lie
+is to be read from the router's report. The final stage and the sign-off run
 of this build are still to come.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
