@@ -30,20 +30,30 @@ if {[info exists env(SLICE_BUILD)]
     utl::error FLW 225 "slice views read from $slice_views, not from $env(SLICE_BUILD)/views"
 }
 
-# The ECO's global route of its touched nets is a whole global route with
+# The ECO's global route is a whole global route of every signal net, with
 # the options of the top's global route stage (salu_GRT_OPTIONS and
 # salu_GRT_ITERATIONS in the Makefile), not an incremental one. The global
 # router leaves every net that has detailed wires as it is (their wires
-# block its tracks, their guides stay), and routes only the nets whose
-# wires the ECO destroyed. On the routed top of commit 40305ff the
-# incremental route (global_route -end_incremental, with overflow allowed
-# and five rounds) ran on one thread in maze routing for more than
-# 55 minutes on 6,852 touched nets without ending; on a copy of the same
-# database with the wires of 4,197 signal nets destroyed, the whole global
-# route took 39 s, kept the guides of all 47,200 routed nets and gave
-# guides to the 4,197. The repair reads extracted parasitics, not the
-# global route's, so it needs no incremental route beside it.
-set eco_grt_options {-allow_congestion -congestion_iterations 5}
+# block its tracks, their guides stay), and routes the nets without wires.
+# On the routed top of commit 40305ff the incremental route (global_route
+# -end_incremental, with overflow allowed and five rounds) ran on one
+# thread in maze routing for more than 55 minutes on 6,852 touched nets
+# without ending. The repair reads extracted parasitics, not the global
+# route's, so it needs no incremental route beside it.
+#
+# Every signal net loses its wires before that route, not only the touched
+# ones; the clock nets keep theirs (the repair timed the tree as routed,
+# and B0 freezes it). With the touched nets alone routed again, their
+# guides went round the detailed wires of the 46,150 nets kept, while the
+# kept guides were those of the placement before the repair (4,115 cells
+# legalized, up to 50.9 um): on the build of 40305ff the detailed route
+# from that mix of guides stayed between 23 and 30 violations from its
+# 17th to its 27th iteration, and between 43 and 57 from its eighth to its
+# eleventh with every signal net routed from those guides, mostly shorts
+# and spacing on M7 and M5, while the first route of that build, from one
+# global route of all nets, was clean after its seventh. Pin access runs
+# first, as in the global route stage, for the repair's new cells.
+set eco_grt_options {-allow_congestion -congestion_iterations 5 -verbose}
 rename ::global_route ::salu_eco_global_route
 proc ::global_route {args} {
     if {"-start_incremental" in $args} {
@@ -51,10 +61,31 @@ proc ::global_route {args} {
         return
     }
     if {"-end_incremental" in $args} {
+        set destroyed [destroy_signal_wires]
+        utl::info FLW 234 "ECO: wires of all $destroyed routed signal nets destroyed, global route of every signal net"
+        pin_access
         set args [lsearch -all -inline -not -exact $args -end_incremental]
-        lappend args {*}$::eco_grt_options
+        lappend args {*}$::eco_grt_options \
+            -congestion_report_file $::build/reports/5_3_eco.congestion.rpt
     }
     uplevel 1 [list ::salu_eco_global_route {*}$args]
+}
+
+# Destroys the wires of every net that is not a supply or clock net, and
+# returns their count.
+proc destroy_signal_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
 }
 
 # The planned repeater nets of the pass-through bus (flow/salu/repeaters.tcl)
@@ -93,19 +124,12 @@ proc release_planned_nets {} {
 }
 
 # The ECO's detailed route starts from the guides of every signal net, with
-# no signal wire left. On the routed top of commit 40305ff the route of the
-# 6,849 new and touched nets among the 46,150 routed signal nets kept began
-# with 36,780 violations and stayed between 23 and 30 from its 17th to its
-# 26th iteration, on one thread most of the time (about four and a half
-# hours, stopped without a database), while the first route of the same
-# build, all nets from their guides, began with 16,834 and was clean after
-# its seventh iteration (5,542 s). The global route above gives guides to
-# the unrouted nets and keeps the guides of the routed ones, so every signal
-# net has guides here (FLW 232 otherwise). The clock nets keep their wires:
-# the repair timed the tree as routed, and B0 freezes it.
+# no signal wire left (the global route above gives them all), and writes
+# its violations after every iteration
+# (5_3_eco.drc.rpt-<iteration>.rpt), so that the place of violations that
+# stay is known while it runs.
 rename ::detailed_route ::salu_eco_detailed_route
 proc ::detailed_route {args} {
-    set destroyed 0
     set unguided {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK}} {
@@ -115,15 +139,11 @@ proc ::detailed_route {args} {
             && [llength [$net getGuides]] == 0} {
             lappend unguided [$net getName]
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
     }
     if {[llength $unguided]} {
         utl::error FLW 232 "[llength $unguided] signal nets without guides: [lrange $unguided 0 9]"
     }
-    utl::info FLW 233 "ECO: wires of all $destroyed routed signal nets destroyed, detailed route from the guides"
-    uplevel 1 [list ::salu_eco_detailed_route {*}$args]
+    set destroyed [destroy_signal_wires]
+    utl::info FLW 233 "ECO: wires of $destroyed signal nets destroyed, detailed route from the guides"
+    uplevel 1 [list ::salu_eco_detailed_route {*}$args -drc_report_iter_step 1]
 }
