@@ -6,22 +6,8 @@
 # of 100 ps and a hold uncertainty of 5 ps in A0, 75 ps and 10 ps in B0.
 # Hold is repaired with the margins of the stages before (setup.tcl).
 
+set eco_slew_margin   10
 set eco_setup_margin  5
-
-# The repair estimates the wires of the nets that it makes from placement
-# (the platform's signal wire: 32.3 ohm and 0.173 fF per um), and they are
-# then routed. On the ECO of the build of commit 40305ff, repaired with a
-# 10% margin, 1,872 pins were over 100 ps at SS on the route's extraction
-# (1,377 before the repair), 1,093 of them inputs of the repair's own
-# buffers: segments of about 100 um across a slice, driven by BUFx2 and
-# routed 150 to 185 um long (M6 across, M5 and M7 up and down to reach it),
-# with 29 to 40 fF extracted against about 17 fF estimated. Over the 9,773
-# signal nets longer than 30 um the estimate holds on average (0.206 fF and
-# 21.9 ohm per um of the pins' bounding box, routed 1.17 times as long), but
-# one net in ten is routed more than 1.5 times as long as its box. The A0
-# repair keeps a 40% margin, so that such a net still ends within the limit.
-# B0 keeps 10%, within its change bound of 3%.
-set eco_slew_margin [expr {[info exists env(SALU_REVISION)] && $env(SALU_REVISION) eq "B0" ? 10 : 40}]
 
 # Setup is repaired on the extracted wires too. On the build of commit
 # acedca2, the conservative-update loop lost about 120 ps between the tree
@@ -31,12 +17,11 @@ set eco_setup_repair        1
 set eco_setup_repair_margin 5
 
 # B0 may change at most 3% of the cells. The A0 ECO in the build chain is
-# bound by no such rule; it is given 20% so that a larger first repair on
+# bound by no such rule; it is given 10% so that a larger first repair on
 # the extracted wires still ends in a database, with its count in its
-# report (3.55% on a copy of the build of commit acedca2, 8.30% with a 10%
-# transition margin on the build of commit 40305ff).
+# report (3.55% on a copy of the build of commit acedca2).
 set eco_revision [expr {[info exists env(SALU_REVISION)] ? $env(SALU_REVISION) : "A0"}]
-set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 20.0}]
+set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 10.0}]
 
 # A revision's top reads the views of the same revision's slice
 # (SLICE_BUILD), so the slice views in use are checked against it.
