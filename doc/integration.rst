@@ -143,8 +143,14 @@ B0         all      to be filled from the B0 sign-off run     \-
 =========  =======  ========================================  ================
 
 The A0 figures were measured on the extracted final layout of the build of
-commit ``acedca2`` (*Run record: fourth pass*, section 2.1); they are to be
-measured again on the top's next build. The A0 set that is
+commit ``acedca2`` (*Run record: fourth pass*, section 2.1). The top's final
+build of commit ``40305ff`` with the ECO of commit ``9bd89f0``, not signed
+off, gives a mean ``clk`` arrival at the top's registers of 527.1 ps at SS,
+395.0 ps at TT and 318.8 ps at FF, and of ``ring_clk`` at the ring stop of
+390.4, 303.1 and 252.7 ps (its whole sign-off run), with the slices'
+registers at 530.3 to 537.7 ps at SS and 357.9 to 364.9 ps at FF (flat
+timing; *Run record: seventh pass*, sections 4 and 5). The table is to be
+filled from the build that signs off. The A0 set that is
 handed off takes its figures from its own sign-off run. The arrival of
 ``ring_clk`` at the ring stop is to be filled from the same runs.
 

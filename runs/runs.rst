@@ -57,6 +57,9 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 40  40305ff   salu        eco       \-          \-          \-      \-        25    \-          ``sixth_pass.rst``
 41  038886c   salu_row    b0        +6.2        0           +1.3    0         0     \-          ``sixth_pass.rst``
 42  e0a3b20   salu        eco       \-          \-          \-      \-        57    \-          ``sixth_pass.rst``
+43  9bd89f0   salu        final     -79.8       -5435.0     -2.6    2467      0     6441.0      ``seventh_pass.rst``
+44  289dffb   salu        eco       \-          \-          \-      \-        \-    \-          ``seventh_pass.rst``
+45  9bd89f0   salu        eco       \-          \-          \-      \-        \-    \-          ``seventh_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -124,3 +127,13 @@ of run 34, with the figures of its ECO report on the flow's extraction
 Run 42 is the same ECO with every signal net routed again from its guides;
 its violation count is the router's after its eighth iteration, the route
 still running when the records were written.
+
+Run 43 is the ECO of the build of ``40305ff`` with one global route of every
+signal net after the repair (commit ``9bd89f0``), clean after seven
+iterations of its detailed route, and its final stage; its figures are those
+of the top's whole sign-off run on that final build (setup at SS, hold at
+FF), with the overflow of the ECO's global route. Run 44 is the same ECO
+with a 40% transition margin, stopped by its change bound (24.27% of the
+cells) before its route. Run 45 is a scratch second ECO round on the
+routed database of run 43 that routes only the nets that it touches
+(``seventh_pass.rst``, section 3).

@@ -14,27 +14,27 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice: the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top: the build of commit acedca2 on the 435 x 270 um outline](runs/salu_routed.png)
+![Routed top: the build of commit 40305ff with the ECO of commit 9bd89f0 on the 435 x 270 um outline](runs/salu_routed.png)
 
 ## Status
 
 The design is **not signed off**. The slice is, in both revisions: its A0
 build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
-PASS** in whole sign-off runs. The top is not: its last whole sign-off run
-(the build of commit `acedca2`) gives SIGNOFF FAIL, with setup, hold,
-transition and clock transition open (`signoff/pending`), and its build of
-this pass (commit `40305ff`) is routed clean, but the detailed route of
-its ECO did not converge (23 to 30 violations over its last eleven
-iterations), so it has no final database yet.
+PASS** in whole sign-off runs. The top is not: its whole sign-off run on
+the final build of commit `40305ff` with the ECO of commit `9bd89f0` gives
+SIGNOFF FAIL, open on setup, hold at FF and data transition
+(`signoff/pending`); its routing, DRC, LVS, grid, IR drop, clocks, gate-level
+runs, equivalence and the rest pass there (`runs/salu_signoff.txt`,
+`runs/seventh_pass.rst`).
 
 Slice, A0: the slice was built again from synthesis on the RTL of commit
 `d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
 19,134 cells against 19,115), with the ECO stage in its chain (24 hold
 buffers on the extracted route). Its whole `signoff run
 signoff/salu_row.toml --record` gives SIGNOFF PASS with 28 checks passed
-(`runs/salu_row_signoff.txt`, `runs/signoff.csv`, `runs/fifth_pass.rst`).
-The slice built again from synthesis on commit `9d5df37` gives the same
-stage figures (`runs/sixth_pass.rst`, section 3).
+(`runs/salu_row_signoff.txt`, `runs/signoff.csv`, `runs/fifth_pass.rst`);
+the run was repeated on the build of the sixth pass with the same figures
+(`runs/seventh_pass.rst`, section 5).
 
 Slice, B0: `make b0-salu_row` runs the B0 ECO (hold uncertainty 10 ps,
 data transition 75 ps) on the signed-off A0 slice. It changed 2.32% of the
@@ -47,100 +47,82 @@ Its ECO, built again in the sixth pass, gave the same figures
 (`runs/sixth_pass.rst`, section 7). The hand-off views of the slice in both revisions build and load
 (`make handoff-A0-salu_row handoff-B0-salu_row`, checks 11 of 11 each).
 
-Top: the causes of the earlier builds' misses were traced and the flow
-changed (`runs/fifth_pass.rst`, section 2; `runs/sixth_pass.rst`):
+Top: the build of `40305ff` puts the pass-through pins of a bit at one
+height on both edges, fixes its registers there and puts the inverter after
+each register beside it; it bins clock-gate copies in squares and gives the
+`salu_min4` boxes 60 um (`runs/fifth_pass.rst`, `runs/sixth_pass.rst`). Its
+first route was clean in 5,542 s. Its ECO repairs transition, setup and
+hold on the route's extraction (8.30% of the cells changed). Routing the
+repaired design was the blocker of the sixth pass: the route of the touched
+nets among the kept ones, and then of every signal net from the kept and
+new guides, did not converge. The ECO now gives every signal net new guides
+in one global route after the repair (commit `9bd89f0`), and its detailed
+route was clean after seven iterations (87 minutes), so the top has a
+final build, signed off whole for the first time since the fourth pass.
 
-* the pass-through pins of a bit stand at one height on both edges, and
-  its registers are fixed at that height before the repeaters are planned;
-  the inverter or buffer after each register is put beside it once global
-  placement ends (it had been pushed up to 100 um off its line, and joining
-  it to the register's region spread the hash logic);
-* the `salu_min4` boxes are 60 um long (global placement diverged in the
-  40 um boxes on a scratch run);
-* clock-gate copies are binned in squares (a request-gate leaf net had
-  registers 116 um apart);
-* the ECO stage repairs setup on the extracted wires as well, and its
-  incremental global route takes the top's options (overflow allowed, five
-  rounds).
-
-The extracted build of `438d51b` (`runs/sixth_pass.rst`, section 1) showed
-that its hash cycle (-103.5 ps) came from the hash logic's placement, not
-from the clock tree. The build of `40305ff`, with the followers, has
--45.3 ps of setup at SS after placement (-210.7 ps in the build of
-`438d51b`), +5.6 ps of setup at SS and +1.2 ps of hold at FF after the
-clock tree, and -109.0 ps at SS after the global route's repair, on the
-conservative-update loop into group B and on requests (20 endpoints), with
-2,037 of overflow; the hash cycle is no longer among the worst paths. Its
-detailed route ended clean in 5,542 s on fourteen threads. Its ECO, which
-now also releases the planned pass-through nets for repair (the global
-route took some of them round full M6 on M2, 984 repeater pins over the
-transition limit), repaired 1,518 transition violations on the extracted
-route and took setup at SS from -117.2 ps to +5.0 ps and hold to +5.0 ps in
-the repair's own figures, changing 8.30% of the cells. Its incremental
-global route ran for 58 minutes in maze routing without ending and was
-stopped; a whole global route of the unrouted nets takes 39 s on a copy,
-and the top's ECO now runs that instead (commit `5bc2f4e`). The ECO was
-started again: its global route now ends in about a minute, but its
-detailed route (fourteen threads) began with 36,780 violations (16,834 in
-the build's first route), was at 77 after eleven iterations and stayed
-between 23 and 30 from the seventeenth to the 27th, mostly on one thread;
-it was stopped after 260 minutes with no database
-(`runs/sixth_pass.rst`, section 6). The top's ECO now routes every signal net
-again from its guides, keeping the clock wires, as the first route did
-(all nets from their guides, clean after seven iterations); the ECO was
-started again with it: 21,549 violations in its first iteration, 57
-after its eighth (the first route had none after its seventh), still
-running when these records were written; where its last violations lie
-is to be read from the router's report. The final stage and the sign-off run
-of this build are still to come.
+On the route's extraction the ECO's own repair figures (setup +5.0 ps,
+every transition repaired) do not hold: setup at SS is -79.8 ps on requests
+into group B, hold at FF -2.6 ps on pass-through input registers, and
+1,872 pins are over 100 ps at SS. Most of those pins are inputs of the
+repair's own buffers: segments of about 100 um across a slice, where no
+buffer can stand, driven by `BUFx2` and routed 1.5 to 1.8 times as long as
+their pins' box, up and down on M5 and M7 to reach a free M6 track (the
+global route ends with 1,619 of overflow on M6 over the slices). A larger
+transition margin changed 24% of the cells and was not kept; a second
+repair round on the extraction changes as many cells as the first
+(`runs/seventh_pass.rst`, sections 2 and 3). M6 capacity over the slices,
+with the top's signals on M1 to M7 and no buffer over a slice, is what
+limits the top now.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
 
 The slice's A0 figures come from its whole sign-off run on the build of
-`a8594a3` (the slice's stages are unchanged since), its B0 figures from the
-whole sign-off run of its B0 ECO on the same build, and the top's from its
-whole sign-off run on the build of `acedca2` (fourth pass), with the cell
-counts and flat figures from the own checks on those builds.
+`a8594a3` (the slice's stages are unchanged since; the run repeated on
+2026-12-22 on the build of the sixth pass gave the same figures), its B0
+figures from the whole sign-off run of its B0 ECO on the same build, and the
+top's from its whole sign-off run on the final build of `40305ff` with the
+ECO of `9bd89f0` (`runs/seventh_pass.rst`, section 5), with the cell counts,
+layout targets and flat figures from the own checks on those builds.
 
-| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (build of acedca2)         | State  |
+| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (40305ff, ECO of 9bd89f0)  | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
-| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,457 um2 (1.61 to 1)            | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -126.4 ps                          | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +5.4, +0.4, -5.3 ps | open (top) |
-| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 1,355 pins over at SS, 356.5 ps    | open (top) |
-| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 185.6 ps (54 pins over)            | open (top) |
-| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 34.2 ps                            | met    |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 470.4 ps, 479.1 ps                 | met    |
-| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.47% (VSS), 1.52% (VDD)           | met    |
-| DRC, LVS                                      | clean            | clean                        | clean                        | clean (238 of 1,188 windows), clean | met   |
+| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,460 um2 (1.61 to 1)            | met    |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -79.8 ps (242 endpoints)           | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +6.2, +6.1, -2.6 ps | open (top) |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 1,872 pins over at SS, 296.1 ps    | open (top) |
+| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 42.7 ps                            | met    |
+| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 47.5 ps                            | met    |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 527.1 ps, 530.3 to 537.7 ps        | over   |
+| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.48% (VSS), 1.54% (VDD)           | met    |
+| DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
 | B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | \-                                 | met (slice) |
-| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 14.1 ps SS, 26.2 ps FF             | met    |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 7.4 ps SS, 40.7 ps FF              | open (FF) |
 | Slice utilization                             | 54%              | 54.3%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 13.2%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 3.08% (1,965 buffers)              | met    |
+| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 17.2%                              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 3.76% (2,503 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
 | Mutants caught                                | 85%, 70% control | 93.3%, 100%                  | 93.3%, 100%                  | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 51,736 (31,158 buffers and inverters); 237,608 in all | over |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,202 (31,615 buffers and inverters); 238,074 in all | over |
 
 Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS); the slice's
 revision B0 (ECO within 3%, its limit check, SIGNOFF PASS); the slice's
-hand-off views of both revisions with their load check; the causes of the
-top's straight-line, group-centre and leaf-net misses (flow changed); setup
-repair in the ECO stage; the floorplan check of
-the top's outline; the top's clock tree; the grid and DRC; the
-pass-through cycle; the ECO stage in the chain; CI.
+hand-off views of both revisions with their load check; the floorplan check
+of the top's outline; the top's routing after its ECO (one global route of
+every signal net, clean after seven iterations); the top's DRC, LVS, grid,
+IR drop, clock transition, port clock skew, gate-level runs, equivalence,
+coverage and mutants in its whole sign-off run; the ECO stage in the chain;
+CI.
 
-Open: the top's A0 sign-off (setup, hold, transition, clock transition and
-gate-level runs; the build of `40305ff` is to be finished from its ECO),
-the hash cycle on extracted wires
-(its placement is improved: it is not among the 20 worst endpoints of the
-global route of `40305ff`), the M6 congestion over the slices that
-sends planned pass-through segments round on M2, the cell count (20,307 of
-the buffers of the last build with a whole sign-off run came from transition and placement
-repair; the ECO of `40305ff` adds 2,472 more), the ECO's detailed route on the top (not converging on the build of
-`40305ff`), the top's B0, the top's hand-off views, release 1.0.
+Open: the top's A0 sign-off on setup (-79.8 ps at SS), hold at FF
+(-2.6 ps) and data transition (1,872 pins over 100 ps at SS), limited by
+M6 capacity over the slices (the repair's 100 um segments across a slice
+are routed 1.5 to 1.8 times their length); flat timing (setup and the
+conservative-update loop at SS, hold at FF, the levels' clock offset at FF,
+40.7 ps); the clock insertion at SS (527 ps against about 450); the cell
+count (12,001 transition and 7,619 placement repair buffers at the top); the
+top's B0, the top's hand-off views, release 1.0.
 
 ## Required tools
 
@@ -175,7 +157,7 @@ inputs changes.
 | `make salu_row-final` | Slice: synthesis, scan flops, floorplan, grid, placement, chain stitching, clock tree, global and detailed routing, fill, GDS |
 | `make views`          | Slice abstract LEF, and Liberty at SS, TT and FF from the routed slice, one corner a session |
 | `make salu-final`     | Top against the slice's views, to GDS                            |
-| `make LEVEL-eco`      | Transition and hold repair on the routed database, rerouting only the touched nets (in the chain before the final stage) |
+| `make LEVEL-eco`      | Transition, setup and hold repair on the routed database, then its route: the touched nets alone in the slice, every signal net from one new global route in the top (in the chain before the final stage) |
 | `make b0`             | Revision B0 of both levels as an ECO on the A0 final databases, into `build/b0`; `make b0-salu_row` for the slice and its B0 views alone |
 | `make eco-limits`     | The B0 change limits of each level: frozen registers and SRAMs, cells changed against 3%, setup at every corner |
 | `make handoff`        | GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and SDC of both revisions and levels, with a manifest; `make handoff-check` loads them back |
@@ -193,7 +175,7 @@ rebuilds that stage and every later one when it is given another count. The
 slice takes about an hour to GDS, 33 to 38 minutes of it in detailed
 routing; the top about two and a half hours from its floorplan to the end
 of its detailed route, 92 minutes of it in detailed routing on fourteen
-threads (build of `40305ff`), and then its ECO and final stage. Give `-o build/salu_row/6_final.odb` to a make
+threads (build of `40305ff`), and then its ECO (6,301 s, 87 minutes of it in detailed routing) and final stage (3 minutes). Give `-o build/salu_row/6_final.odb` to a make
 of the slice's views or of the top when only those are wanted, so that make
 does not consider the slice's stages. Do not edit a flow script while a stage runs: the tool
 reads its script as it goes.
