@@ -59,7 +59,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 42  e0a3b20   salu        eco       \-          \-          \-      \-        57    \-          ``sixth_pass.rst``
 43  9bd89f0   salu        final     -79.8       -5435.0     -2.6    2467      0     6441.0      ``seventh_pass.rst``
 44  289dffb   salu        eco       \-          \-          \-      \-        \-    \-          ``seventh_pass.rst``
-45  9bd89f0   salu        eco       \-          \-          \-      \-        \-    \-          ``seventh_pass.rst``
+45  9bd89f0   salu        eco       -219.2      -10561.2    +2.2    2787      0     \-          ``seventh_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -135,5 +135,6 @@ of the top's whole sign-off run on that final build (setup at SS, hold at
 FF), with the overflow of the ECO's global route. Run 44 is the same ECO
 with a 40% transition margin, stopped by its change bound (24.27% of the
 cells) before its route. Run 45 is a scratch second ECO round on the
-routed database of run 43 that routes only the nets that it touches
-(``seventh_pass.rst``, section 3).
+routed database of run 43 that routes only the nets that it touches, with
+the figures of its report on its extraction (setup at SS, hold at FF) and
+the router's own violation count (``seventh_pass.rst``, section 3).

@@ -130,6 +130,22 @@ of the build's first route.
   route's extraction changed 7.63% of 52,202 cells (FLW-0214: 2,530 repair
   buffers, 209 hold buffers, 1,245 resized, 2,045 rewired; 6,693 nets
   touched), about as much as the first round.
+* The same second round run through (scratch, fourteen threads; run 45),
+  with the top's ECO script's wire destruction turned off in the scratch
+  script, so that only the 3,951 nets whose wires the repair destroyed were
+  routed again, among the kept wires: the global route of those nets took
+  2 minutes (overflow 2,787), and the detailed route, beside CI for its
+  first iteration, gave 32,521, 2,884, 2,051, 330, 83, 33, 31, 31, 1, 1, 1
+  and 0 violations over iterations 0 to 11 (105 minutes; the touched nets
+  alone did converge here, from a database routed from one consistent set
+  of guides, where the sixth pass's first ECO route of 6,849 touched nets
+  did not). On its extraction transition at SS went from 1,872 pins over
+  100 ps to 1,094 (worst 243.1 ps, ``repeater6004/A``; at TT 427 to 251, at
+  FF 199 to 116), hold at FF from +0.1 ps to +2.2 ps, but setup at SS from
+  -79.8 ps to -219.2 ps (total -5,441.4 ps to -10,561.2 ps), and FLW-0223
+  (ECO lost setup at SS) stopped it. Its worst transition pins are again
+  inputs of the round's own ``wire`` buffers. Its worst setup paths were not
+  read.
 
 4 Flat timing on the final netlists
 ===================================
@@ -232,4 +248,8 @@ cells of the top's own.
 * The cell count: 52,202 cells at the top against about 19,000.
 * The B0 readiness counts of the A0 build were not taken: the A0 build is
   not closed.
+* A second ECO round routes its touched nets alone to a clean route
+  (run 45), but on its extraction it lost 139 ps of setup at SS while it
+  removed 778 of the 1,872 transition misses; its setup paths are to be
+  read before a second round joins the chain.
 * Revision B0 of the top, its hand-off views and release 1.0.
