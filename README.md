@@ -69,8 +69,10 @@ buffer can stand, driven by `BUFx2` and routed 1.5 to 1.8 times as long as
 their pins' box, up and down on M5 and M7 to reach a free M6 track (the
 global route ends with 1,619 of overflow on M6 over the slices). A larger
 transition margin changed 24% of the cells and was not kept; a second
-repair round on the extraction changes as many cells as the first
-(`runs/seventh_pass.rst`, sections 2 and 3). M6 capacity over the slices,
+repair round on the extraction changes as many cells as the first, and on a
+scratch run that routed its touched nets alone (clean after twelve
+iterations) it took the transition misses at SS to 1,094 but setup at SS to
+-219.2 ps (`runs/seventh_pass.rst`, sections 2 and 3). M6 capacity over the slices,
 with the top's signals on M1 to M7 and no buffer over a slice, is what
 limits the top now.
 
