@@ -88,6 +88,89 @@ proc destroy_signal_wires {} {
     return $destroyed
 }
 
+# Drivers of long new nets
+# The repair reads the route's extraction, but the nets that it creates
+# have no parasitics (EST-0027) and are timed on the library's wire load,
+# so it chose BUFx2 for segments of 60 to 100 um. On the final build of
+# commit bc8e473, 917 of the 1,151 nets over 100 ps at SS were driven by
+# BUFx2, whose output alone had a median of 108.5 ps; of the nets whose
+# pins' box was 60 to 100 um, 817 of 1,509 driven by BUFx2 missed and 16
+# of 915 driven by BUFx6f, and of those of 40 to 60 um, 85 of 553 driven
+# by BUFx2 and none of 643 driven by BUFx4f. Each buffer that the repair
+# adds, and each planned repeater, is therefore given at least the drive
+# that its net's pins' box asks for, and the repair then runs once more
+# for the nets in front of the larger inputs.
+set eco_long_net_drive {40 BUFx4f 60 BUFx6f}
+set eco_buffer_drives {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+
+proc pins_box_um {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc size_long_drivers {found} {
+    global eco_long_net_drive eco_buffer_drives
+    set resized [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $found $name] && ![string match repeater* $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set length [pins_box_um [$output getNet]]
+        set target ""
+        foreach {threshold drive} $eco_long_net_drive {
+            if {$length >= $threshold} {
+                set target $drive
+            }
+        }
+        if {$target eq ""} {
+            continue
+        }
+        set weaker [lrange $eco_buffer_drives 0 [lsearch -exact $eco_buffer_drives $target]-1]
+        if {[lsearch -exact $weaker $kind] < 0} {
+            continue
+        }
+        replace_cell $name ${target}_ASAP7_75t_$flavour
+        dict incr resized "$kind to $target"
+    }
+    utl::info FLW 239 "ECO: drivers of long nets sized up: $resized"
+    return $resized
+}
+
+rename ::repair_design ::salu_eco_repair_design
+proc ::repair_design {args} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] 1
+    }
+    uplevel 1 [list ::salu_eco_repair_design {*}$args]
+    size_long_drivers $found
+    uplevel 1 [list ::salu_eco_repair_design {*}$args]
+}
+
 # The planned repeater nets of the pass-through bus (flow/salu/repeaters.tcl)
 # are kept from repair until the routed wires are extracted; the ECO's
 # repair may then buffer them (released where the lib script starts its
