@@ -131,28 +131,22 @@ the slices' registers, within 30 ps at the port registers (*Specification*,
 section 8.6), so the port budgets count from the mean arrival at the
 registers. ``ring_clk`` is asynchronous to ``clk``.
 
-The mean clock arrival of ``clk`` at the registers, measured from the pin, is
-given in the following table.
+The mean clock arrival at the registers, measured from the clock pin, is
+given in the following table for the A0 views that are handed off (the
+top's final build of commit ``d562c30``, not signed off).
 
-=========  =======  ========================================  ================
-Revision   Corner   Top registers                             Slice registers
-=========  =======  ========================================  ================
-A0         SS       470.4 ps                                  479.1 ps
-A0         TT, FF   to be filled from the A0 sign-off run     \-
-B0         all      to be filled from the B0 sign-off run     \-
-=========  =======  ========================================  ================
+=========  =======  ================  ================  ====================
+Revision   Corner   ``clk``, top      ``clk``, slices   ``ring_clk``, top
+=========  =======  ================  ================  ====================
+A0         SS       526.5 ps          532.7 to 544.8    392.2 ps
+A0         TT       394.5 ps          \-                304.8 ps
+A0         FF       318.3 ps          359.9 to 370.9    254.2 ps
+=========  =======  ================  ================  ====================
 
-The A0 figures were measured on the extracted final layout of the build of
-commit ``acedca2`` (*Run record: fourth pass*, section 2.1). The top's final
-build of commit ``40305ff`` with the ECO of commit ``9bd89f0``, not signed
-off, gives a mean ``clk`` arrival at the top's registers of 527.1 ps at SS,
-395.0 ps at TT and 318.8 ps at FF, and of ``ring_clk`` at the ring stop of
-390.4, 303.1 and 252.7 ps (its whole sign-off run), with the slices'
-registers at 530.3 to 537.7 ps at SS and 357.9 to 364.9 ps at FF (flat
-timing; *Run record: seventh pass*, sections 4 and 5). The table is to be
-filled from the build that signs off. The A0 set that is
-handed off takes its figures from its own sign-off run. The arrival of
-``ring_clk`` at the ring stop is to be filled from the same runs.
+The top's figures come from its whole sign-off run and the slices' from
+flat timing on the final netlists (*Run record: tenth pass*, sections 6
+and 7). The top has no B0 build, so B0 is handed off for the slice alone,
+whose clock tree B0 does not change.
 
 4 Timing at the ports
 =====================
@@ -309,5 +303,7 @@ The slice's B0 ECO (*Run record: fifth pass*, section 3) changed 539 of its
 23,234 cells (2.32%): 90 transition buffers, 445 hold buffers and 4 resized
 cells, none moved. After it the slice has +7.1 ps of setup at SS, +1.3 ps of
 hold at FF with 10 ps of uncertainty, and 72.6 ps of worst data transition
-at SS, in its whole B0 sign-off run. The top's B0 figures wait for its
-signed-off A0 build.
+at SS, in its whole B0 sign-off run. The top's B0 ECO on its final A0
+build needed 12.12% of the cells (3,040 nets over 75 ps at SS) and stopped
+at the 3% bound, so the top has no B0 build (*Run record: tenth pass*,
+section 4).

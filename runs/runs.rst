@@ -74,6 +74,10 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 57  \-        salu        grt       -139.0      -6134.4     +9.9    2989      \-    6175.0      ``ninth_pass.rst``
 58  \-        salu        global    -2232.5     \-          \-      \-        \-    \-          ``ninth_pass.rst``
 59  c5ffb29   salu        eco       -207.9      -8653.5     \-      \-        0     \-          ``ninth_pass.rst``
+60  bc8e473   salu        final     -85.4       -4962.2     -6.5    2434      0     6441.3      ``tenth_pass.rst``
+61  d562c30   salu        final     -58.6       -3761.0     -4.2    2528      0     6561.7      ``tenth_pass.rst``
+62  d562c30   salu        b0        \-          \-          \-      \-        \-    \-          ``tenth_pass.rst``
+63  bc8e473   salu_row    b0        +7.1        0           +1.3    0         0     2990.2      ``tenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -173,3 +177,14 @@ in a region above the column (two threads). Run 59 is the detailed route of
 run 55 (clean after seven iterations) and its ECO, stopped by its change
 bound (17.32% of the cells), with setup at SS from an own probe on the
 route's extraction.
+
+Runs 60 to 63 are the tenth pass (``tenth_pass.rst``). Run 60 is the top
+rebuilt from its floorplan on the chain of ``1f3b49b`` (unchanged at
+``bc8e473``), with the figures of its ECO's report on its own extraction
+(setup at SS, hold at FF from a session with every corner loaded) and the
+overflow of the ECO's global route. Run 61 is its ECO and final stage again
+with the drivers of long nets sized up (commit ``d562c30``), with the
+figures of the top's whole sign-off run. Run 62 is the top's B0 ECO on the
+final of run 61, stopped by its bound (12.12% of the cells against 3%)
+before its route. Run 63 is the slice's B0 ECO built again, with the
+figures of its whole sign-off run, equal to those of run 23.

@@ -14,140 +14,95 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice: the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top: the build of commit 40305ff with the ECO of commit 9bd89f0 on the 435 x 270 um outline](runs/salu_routed.png)
+![Routed top: the final build of commit d562c30 on the 435 x 270 um outline](runs/salu_routed.png)
 
 ## Status
 
 The design is **not signed off**. The slice is, in both revisions: its A0
-build on the RTL of commit `d0f0253` and its B0 ECO each give **SIGNOFF
-PASS** in whole sign-off runs. The top is not: its whole sign-off run on
-the final build of commit `40305ff` with the ECO of commit `9bd89f0` gives
-SIGNOFF FAIL, open on setup, hold at FF and data transition
-(`signoff/pending`); its routing, DRC, LVS, grid, IR drop, clocks, gate-level
-runs, equivalence and the rest pass there (`runs/salu_signoff.txt`,
-`runs/seventh_pass.rst`).
+build (RTL of commit `d0f0253`) and its B0 ECO each give **SIGNOFF PASS**
+in whole sign-off runs with `--record` and with `--release` on the builds
+of the tenth pass (`runs/salu_row_signoff.txt`,
+`runs/salu_row_b0_signoff.txt`). The top is not: its whole sign-off run on
+the final build of commit `d562c30` gives SIGNOFF OPEN, open on setup at SS,
+hold at FF and data transition (`signoff/pending`), with every other check
+passing there, routing, DRC, LVS, grid, IR drop, clocks, gate-level runs,
+equivalence, coverage and mutants among them (`runs/salu_signoff.txt`,
+`runs/tenth_pass.rst`). The top's B0 is not built: its ECO needed 12.12% of
+the cells against the 3% that B0 allows.
 
-Slice, A0: the slice was built again from synthesis on the RTL of commit
-`d0f0253` (the bank assertion waits for four reset cycles; synthesis maps
-19,134 cells against 19,115), with the ECO stage in its chain (24 hold
-buffers on the extracted route). Its whole `signoff run
-signoff/salu_row.toml --record` gives SIGNOFF PASS with 28 checks passed
-(`runs/salu_row_signoff.txt`, `runs/signoff.csv`, `runs/fifth_pass.rst`);
-the run was repeated on the build of the sixth pass with the same figures
-(`runs/seventh_pass.rst`, section 5).
+The top's final build comes from its floorplan, placement, clock tree and
+routes as in the seventh pass, then the ECO stage on the route's
+extraction. That ECO now gives each buffer that its repair adds, and each
+planned pass-through repeater, at least `BUFx4f` on nets of 40 um and
+`BUFx6f` on nets of 60 um (commit `d562c30`): the repair times its new nets
+on the library's wire load, had chosen `BUFx2` for segments of 60 to
+100 um across the slices, and those drivers alone were over 100 ps. Against
+the previous final (ECO of `9bd89f0`), sign-off reads setup at SS -58.6 ps
+(was -79.8), 359 pins over 100 ps at SS (1,872) and hold at FF -4.2 ps on
+the pass-through input registers (-2.6), and flat timing passes the
+conservative-update loop (+7.1 ps, was -24.9).
 
-Slice, B0: `make b0-salu_row` runs the B0 ECO (hold uncertainty 10 ps,
-data transition 75 ps) on the signed-off A0 slice. It changed 2.32% of the
-cells (90 transition and 445 hold buffers, 4 resized, none moved), and
-`make eco-limits-salu_row` passes (registers and SRAMs frozen, at most 3%,
-setup not negative at any corner). The whole `signoff run
-signoff/salu_row_b0.toml --record` gives SIGNOFF PASS with 29 checks
-passed, the `[frozen]` check among them (`runs/salu_row_b0_signoff.txt`).
-Its ECO, built again in the sixth pass, gave the same figures
-(`runs/sixth_pass.rst`, section 7). The hand-off views of the slice in both revisions build and load
-(`make handoff-A0-salu_row handoff-B0-salu_row`, checks 11 of 11 each).
-
-Top: the build of `40305ff` puts the pass-through pins of a bit at one
-height on both edges, fixes its registers there and puts the inverter after
-each register beside it; it bins clock-gate copies in squares and gives the
-`salu_min4` boxes 60 um (`runs/fifth_pass.rst`, `runs/sixth_pass.rst`). Its
-first route was clean in 5,542 s. Its ECO repairs transition, setup and
-hold on the route's extraction (8.30% of the cells changed). Routing the
-repaired design was the blocker of the sixth pass: the route of the touched
-nets among the kept ones, and then of every signal net from the kept and
-new guides, did not converge. The ECO now gives every signal net new guides
-in one global route after the repair (commit `9bd89f0`), and its detailed
-route was clean after seven iterations (87 minutes), so the top has a
-final build, signed off whole for the first time since the fourth pass.
-
-On the route's extraction the ECO's own repair figures (setup +5.0 ps,
-every transition repaired) do not hold: setup at SS is -79.8 ps on requests
-into group B, hold at FF -2.6 ps on pass-through input registers, and
-1,872 pins are over 100 ps at SS. Most of those pins are inputs of the
-repair's own buffers: segments of about 100 um across a slice, where no
-buffer can stand, driven by `BUFx2` and routed 1.5 to 1.8 times as long as
-their pins' box, up and down on M5 and M7 to reach a free M6 track (the
-global route ends with 1,619 of overflow on M6 over the slices). A larger
-transition margin changed 24% of the cells and was not kept; a second
-repair round on the extraction changes as many cells as the first, and on a
-scratch run that routed its touched nets alone (clean after twelve
-iterations) it took the transition misses at SS to 1,094 but setup at SS to
--219.2 ps (`runs/seventh_pass.rst`, sections 2 and 3). M6 capacity over the slices,
-with the top's signals on M1 to M7 and no buffer over a slice, is what
-limits the top now.
+Setup and transition at the top have been missed after three different
+attempts: repair on the route's extraction (seventh pass), planned drop and
+rise buffers across the north row (ninth pass) and the sizing of the
+ECO's buffers by length (tenth pass). What limits them is the floorplan's
+routing: every request and result net crosses a north-row slice, about
+115 um where no buffer can stand, on minimum-width M6 and M7 (the top's
+signals keep to M1 to M7), and a drop of that length misses 100 ps at SS
+through its wire whatever drives it. A 0.16 um M7 rule halves that
+(median 117.5 to 61.2 ps on a probe of the ninth pass's drops) but has room
+for only about three quarters of a column's drop and rise nets. The top's
+clock junction net is also routed 346 um long for its 108 um, and its two
+branch buffers' inputs read 226.5 ps at SS.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
 
-The slice's A0 figures come from its whole sign-off run on the build of
-`a8594a3` (the slice's stages are unchanged since; the run repeated on
-2026-12-22 on the build of the sixth pass gave the same figures), its B0
-figures from the whole sign-off run of its B0 ECO on the same build, and the
-top's from its whole sign-off run on the final build of `40305ff` with the
-ECO of `9bd89f0` (`runs/seventh_pass.rst`, section 5), with the cell counts,
-layout targets and flat figures from the own checks on those builds.
+The slice's figures come from its whole sign-off runs on the builds of the
+tenth pass (equal to those recorded since the fifth pass), the top's from
+its whole sign-off run on the final build of `d562c30`
+(`runs/tenth_pass.rst`, section 6), with the cell counts, layout targets,
+B0 margins and flat figures from the own checks on those builds.
 
-| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (40305ff, ECO of 9bd89f0)  | State  |
+| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (d562c30)                  | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
-| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,460 um2 (1.61 to 1)            | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -79.8 ps (242 endpoints)           | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +6.2, +6.1, -2.6 ps | open (top) |
-| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 1,872 pins over at SS, 296.1 ps    | open (top) |
-| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 42.7 ps                            | met    |
-| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 47.5 ps                            | met    |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 527.1 ps, 530.3 to 537.7 ps        | over   |
+| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,456 um2 (1.61 to 1)            | met    |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -58.6 ps (233 endpoints)           | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | -4.2 ps at FF (236 endpoints) | open (top) |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 359 pins over at SS, 239.2 ps      | open (top) |
+| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 36.3 ps at the register pins       | met    |
+| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 49.2 ps                            | met    |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 526.5 ps, 532.7 to 544.8 ps        | over   |
 | Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.48% (VSS), 1.54% (VDD)           | met    |
 | DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
-| B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | \-                                 | met (slice) |
-| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 7.4 ps SS, 40.7 ps FF              | open (FF) |
+| B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | 12.12% needed, not built           | open (top) |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 15.2 ps SS, 47.2 ps FF             | open (FF) |
 | Slice utilization                             | 54%              | 54.3%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 17.2%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 3.76% (2,503 buffers)              | met    |
+| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 17.3%                              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 3.69% (2,503 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
 | Mutants caught                                | 85%, 70% control | 93.3%, 100%                  | 93.3%, 100%                  | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,202 (31,615 buffers and inverters); 238,074 in all | over |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,233 (31,646 buffers and inverters); 238,105 in all | over |
 
-Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS); the slice's
-revision B0 (ECO within 3%, its limit check, SIGNOFF PASS); the slice's
-hand-off views of both revisions with their load check; the floorplan check
-of the top's outline; the top's routing after its ECO (one global route of
-every signal net, clean after seven iterations); the top's DRC, LVS, grid,
-IR drop, clock transition, port clock skew, gate-level runs, equivalence,
-coverage and mutants in its whole sign-off run; the ECO stage in the chain;
-CI.
+Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS, also with
+`--release`); the slice's revision B0 (ECO within 3%, its limit check,
+SIGNOFF PASS, also with `--release`); the hand-off views of the slice in
+both revisions and of the top in A0, with their load check; the floorplan
+check of the top's outline; the top's routing after its ECO; the top's DRC,
+LVS, grid, IR drop, clocks, gate-level runs, equivalence, coverage and
+mutants in its whole sign-off run; the conservative-update loop in flat
+timing; the ECO stage in the chain; CI.
 
-Open: the top's A0 sign-off on setup (-79.8 ps at SS), hold at FF
-(-2.6 ps) and data transition (1,872 pins over 100 ps at SS), limited by
-M6 capacity over the slices (the repair's 100 um segments across a slice
-are routed 1.5 to 1.8 times their length); flat timing (setup and the
-conservative-update loop at SS, hold at FF, the levels' clock offset at FF,
-40.7 ps); the clock insertion at SS (527 ps against about 450); the cell
-count (12,001 transition and 7,619 placement repair buffers at the top); the
-top's B0, the top's hand-off views, release 1.0. With the drop and rise
-buffers tried in the ninth pass: their nets on extraction, whose far pins
-miss 100 ps through the resistance of minimum-width M7 across a slice
-(a single drop of about 120 um: median 118.1 ps at SS), not through their
-drivers; a wider M7 rule has room over a slice for its 294 drop nets but
-not for its 494 drop and rise nets, and repeaters inside the slice for
-the top's nets were not tried. Also the hash's selection logic, which
-global placement puts up to 305 um from the column that it serves.
-
-Tried and not in the build chain: planned drop and rise buffers on the
-top's 408 request and 800 result nets (`flow/salu/slice_nets.tcl`, not
-sourced by any stage). On legal sites of a band at the bottom of the north
-strip, fixed but for sizing, they were in the chain of commit `c5ffb29`
-(run 55, `runs/ninth_pass.rst`): at its global route -133.4 ps at SS (the
-build of `40305ff`: -109.0 ps), 1,548 of overflow (2,037) and 42,806 cells
-(49,567), and a detailed route clean after seven iterations in 1,895 s
-(5,542 s). On that route's extraction, read by an own probe, setup at SS
-was -207.9 ps and 4,179 pins were over 100 ps (chained drop nets up to
-591 ps, rise nets from the slices' outputs up to 312 ps), and the ECO
-changed 17.32% of the cells, over its bound of 10%. The chain was put back
-to that of `1f3b49b`; the figures above stay those of the final build.
-Earlier tries of the same plan are in `runs/eighth_pass.rst`; the global
-figure of +118.4 ps reported there was that of a diverged global
-placement's snapshot.
+Open: the top's A0 sign-off on setup (-58.6 ps at SS), hold at FF
+(-4.2 ps on the pass-through input registers) and data transition (359
+pins over 100 ps at SS), the first and last missed after three attempts
+and limited by the floorplan's routing across the north row; the clock
+junction net's detour; flat timing (setup at SS, hold at FF on the result
+outputs, the levels' clock offset at FF of 47.2 ps); the clock insertion
+at SS (527 ps against about 450); the cell count (12,032 transition and
+7,619 placement repair buffers at the top); the top's B0 (12.12% of the
+cells needed against 3%) and with it the top's B0 views; release 1.0.
 
 ## Required tools
 
@@ -198,9 +153,11 @@ and the ECO stage; the top's `salu_ROUTE_THREADS` is 14) and the B0 ECO's thread
 target that depends on a stage's database (`floorplan-final-salu_row` too)
 rebuilds that stage and every later one when it is given another count. The
 slice takes about an hour to GDS, 33 to 38 minutes of it in detailed
-routing; the top about two and a half hours from its floorplan to the end
-of its detailed route, 92 minutes of it in detailed routing on fourteen
-threads (build of `40305ff`), and then its ECO (6,301 s, 87 minutes of it in detailed routing) and final stage (3 minutes). Give `-o build/salu_row/6_final.odb` to a make
+routing. In the tenth pass the top took 57 minutes from its floorplan to
+the end of its detailed route (1,929 s of detailed routing on fourteen
+threads), then 42 minutes of ECO (33 of them in detailed routing) and
+4 minutes of final stage (commit `d562c30`); on a loaded machine the
+seventh pass took 5,542 s and 6,301 s for the route and the ECO. Give `-o build/salu_row/6_final.odb` to a make
 of the slice's views or of the top when only those are wanted, so that make
 does not consider the slice's stages. Do not edit a flow script while a stage runs: the tool
 reads its script as it goes.
