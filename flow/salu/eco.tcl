@@ -17,11 +17,21 @@ set eco_setup_repair        1
 set eco_setup_repair_margin 5
 
 # B0 may change at most 3% of the cells. The A0 ECO in the build chain is
-# bound by no such rule; it is given 10% so that a larger first repair on
+# bound by no such rule; it is given 12% so that a larger first repair on
 # the extracted wires still ends in a database, with its count in its
-# report (3.55% on a copy of the build of commit acedca2).
+# report (9.70% with the sizing of long nets below, before the hold margin
+# of the input port registers).
 set eco_revision [expr {[info exists env(SALU_REVISION)] ? $env(SALU_REVISION) : "A0"}]
-set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 10.0}]
+set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 12.0}]
+
+# Input port registers
+# Hold at the registers of the pass-through and request inputs lost about
+# 9 ps between the repair's figures and sign-off: on the final of commit
+# d562c30 the ECO had repaired them to its margin of 5 ps, and sign-off
+# read -4.2 ps at FF on 236 endpoints (pt_in_data[501] to
+# u_passthru.pt_west_data[501]_reg). Their hold repair therefore aims
+# 10 ps higher.
+set hold_extra_margin {u_passthru.pt_west_data*_reg/CLK 10 req_*_reg/CLK 10}
 
 # A revision's top reads the views of the same revision's slice
 # (SLICE_BUILD), so the slice views in use are checked against it.
@@ -97,10 +107,13 @@ proc destroy_signal_wires {} {
 # pins' box was 60 to 100 um, 817 of 1,509 driven by BUFx2 missed and 16
 # of 915 driven by BUFx6f, and of those of 40 to 60 um, 85 of 553 driven
 # by BUFx2 and none of 643 driven by BUFx4f. Each buffer that the repair
-# adds, and each planned repeater, is therefore given at least the drive
-# that its net's pins' box asks for, and the repair then runs once more
-# for the nets in front of the larger inputs.
-set eco_long_net_drive {40 BUFx4f 60 BUFx6f}
+# adds, and each planned repeater, is therefore given at least BUFx6f on a
+# net of 40 um or more, and the repair then runs once more for the nets in
+# front of the larger inputs. The box is measured before legalization,
+# which moves the new buffers into the channels: with BUFx4f from 40 um
+# and BUFx6f from 60 um (commit d562c30), 123 of the 1,605 BUFx4f nets
+# that ended at 60 to 100 um still missed, and 35 of 964 BUFx6f nets.
+set eco_long_net_drive {40 BUFx6f}
 set eco_buffer_drives {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
 
 proc pins_box_um {net} {
