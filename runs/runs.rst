@@ -78,6 +78,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 61  d562c30   salu        final     -58.6       -3761.0     -4.2    2528      0     6561.7      ``tenth_pass.rst``
 62  d562c30   salu        b0        \-          \-          \-      \-        \-    \-          ``tenth_pass.rst``
 63  bc8e473   salu_row    b0        +7.1        0           +1.3    0         0     2990.2      ``tenth_pass.rst``
+64  d499f84   salu        final     -50.3       -4901.3     +1.0    2334      0     6671.7      ``tenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -187,4 +188,7 @@ with the drivers of long nets sized up (commit ``d562c30``), with the
 figures of the top's whole sign-off run. Run 62 is the top's B0 ECO on the
 final of run 61, stopped by its bound (12.12% of the cells against 3%)
 before its route. Run 63 is the slice's B0 ECO built again, with the
-figures of its whole sign-off run, equal to those of run 23.
+figures of its whole sign-off run, equal to those of run 23. Run 64 is the
+ECO and final stage of ``d499f84`` on the route of run 60, built in a
+worktree, with the figures of sign-off's slack and electrical checks
+alone.

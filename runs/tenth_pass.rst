@@ -9,10 +9,11 @@ Run record: tenth pass
 The build folder held the slice's final build, views and sign-off and the
 top of run 55, which is not the build chain. This pass rebuilt the top on
 the chain of ``1f3b49b`` from its floorplan, probed a wider M7 rule on the
-routed drops of run 55, changed the sizing of the ECO's new buffers, and
-ran the B0 ECO of the top, the B0 margins, the recorded and release sign-off
-runs of the slice and the top's A0 hand-off views. Figures are the flow's
-own stage reports unless a sign-off run is named.
+routed drops of run 55, changed the sizing of the ECO's new buffers and
+the hold target of the input port registers, and ran the B0 ECO of the
+top, the B0 margins, the recorded and release sign-off runs of the slice
+and the top's A0 hand-off views. Figures are the flow's own stage reports
+unless a sign-off run or a probe is named.
 
 1 The top rebuilt
 =================
@@ -56,10 +57,12 @@ on M7, 0.16 um rule (probe)            582     61.2         106        220
 routed on M3 or M5 in a channel        15      235.5        15         15
 =====================================  ======  ===========  =========  =========
 
-The rule halves the far-pin transition of a drop, but a quarter of the
-column's nets would still have to stay at minimum width for lack of
-tracks, and 15 drops of run 55 were routed down the channels on M3 and M5,
-where no rule of M7 reaches them.
+The rule halves the far-pin transition of a drop, but the 1,498 M7 tracks
+over a slice hold 374 such nets of four tracks each, so about a quarter
+of a column's 494 drop and rise nets would stay at minimum width, and 15
+drops of run 55 were routed down the channels on M3 and M5, where no rule
+of M7 reaches them. The probe does not count the tracks that the grid's
+via stacks take.
 
 3 Drivers of the ECO's long nets
 ================================
@@ -244,8 +247,41 @@ handoff-check-B0-salu_row`` loaded each set (11 of 11 passed each). The
 top's manifest names its sign-off verdict OPEN. The B0 top has no views
 (section 4).
 
-9 Not done in this pass
-=======================
+9 A higher hold target at the input port registers
+===================================================
+
+Sign-off read -4.2 ps at FF on 236 endpoints of the final of run 61, the
+pass-through input registers, which the ECO had repaired to its 5 ps
+margin on its own figures, so they lost about 9 ps on the way to
+sign-off. Commit ``d499f84`` makes the ECO's hold repair aim 10 ps higher
+at those registers and at the request input registers
+(``hold_extra_margin``), gives the ECO's new buffers ``BUFx6f`` from 40 um,
+since legalization lengthens their nets (section 3), and raises the A0
+ECO's own change bound from 10% to 12%. Run 64 ran that ECO and final
+stage on the route of run 60 in a worktree (fourteen threads): 2,481
+repair and 563 hold buffers and 2,182 resized, 10.54% of the cells, a
+route clean after its eighth iteration. Its final was judged by sign-off's
+slack and electrical checks alone (``signoff run signoff/salu.toml --only
+slack,electrical``; SIGNOFF PARTIAL):
+
+=============================  ========================  ========================
+Figure, sign-off               Run 61 (whole run)        Run 64 (two checks)
+=============================  ========================  ========================
+setup at SS                    -58.6 ps, 233 endpoints   -50.3 ps, 267 endpoints
+setup TNS at SS                -3,761 ps                 -4,901 ps
+output setup at SS             -4.3 ps                   passes
+hold, every mode and corner    -4.2 ps at FF             passes (+1.0 ps)
+pins over 100 ps, SS/TT/FF     359 / 127 / 82            275 / 107 / 80
+=============================  ========================  ========================
+
+The ECO's own report read hold at FF of -9.0 ps on ``req_instr[52]_reg``,
+because its session keeps the raised uncertainty of those registers.
+Run 64's final database was copied into the build folder as that of
+``d499f84``; its whole sign-off run, hand-off views and B0 ECO were not
+made in this pass, so the README's figures stay those of run 61.
+
+10 Not done in this pass
+========================
 
 The B0 top was not built (section 4), so there is no B0 sign-off run of
 the top. No ``signoff run --release`` was made at the top, whose open

@@ -55,6 +55,14 @@ for only about three quarters of a column's drop and rise nets. The top's
 clock junction net is also routed 346 um long for its 108 um, and its two
 branch buffers' inputs read 226.5 ps at SS.
 
+The build chain now is that of commit `d499f84`, whose ECO also aims its
+hold repair 10 ps higher at the input port registers and gives its new
+buffers `BUFx6f` from 40 um. Its final was judged only by sign-off's slack
+and electrical checks (run 64): hold and output setup pass at every corner,
+setup at SS is -50.3 ps and 275 pins are over 100 ps at SS. Its whole
+sign-off run, hand-off views and B0 ECO are not made yet, so the figures
+below are those of `d562c30`.
+
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
 
