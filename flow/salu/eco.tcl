@@ -98,6 +98,148 @@ proc destroy_signal_wires {} {
     return $destroyed
 }
 
+# Late clock gate copies (A0)
+# The tree's gate copies were balanced to each other on the placement
+# estimate, with chains of delay buffers in front of them, and the global
+# route stage balances only the register groups. On the route's extraction
+# of the final of commit d499f84 (sign-off's SS parasitics, an own probe),
+# the registers of the request gate's copy 9 read 64.7 ps later than the
+# mean of the clk registers and those of copy 11 45.9 ps, the pass-through
+# west gate's copies up to 38.6 ps; sign-off's port-skew check failed on
+# req_instr[30]_reg (copy 9, the head of scan chain 4) at 52.6 ps from the
+# port registers' mean, against 50 ps. A0's ECO therefore takes delay
+# buffers out of the chain in front of each gate copy whose registers read
+# later than the mean by more than eco_gate_trim_margin, one for each step
+# that the chain's own buffers measure, never below the mean plus the
+# margin. Nothing is added where a copy is early. B0 freezes the tree and
+# takes none out. The trim runs on the route's extraction, before the
+# cells as found are taken, so the ECO's change counts leave the removed
+# delay buffers out; FLW-0251 and FLW-0254 name them. The wires of each
+# net that they joined are destroyed, and the ECO's routes route it again.
+set eco_gate_trim_margin 10.0
+
+# Late arrival at a pin in ps (the SDC's unit)
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        arrival_max_rise]
+}
+
+# Register clock pins below a clock net, through buffers
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set pins [concat $pins [registers_below [$output getNet]]]
+            }
+        } elseif {[string match SDF* $master]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Joins the input and output nets of a buffer and removes it
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength [$output getBTerms]]} {
+        utl::error FLW 252 "[$inst getName] drives a port"
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    return [$input getName]
+}
+
+proc trim_late_gates {} {
+    global eco_gate_trim_margin
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend arrivals [pin_arrival $iterm]
+        }
+    }
+    if {![llength $arrivals]} {
+        utl::error FLW 253 "no register clocked by clk found"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    utl::info FLW 250 [format "clk registers: %d, mean arrival %.1f ps at SS" [llength $arrivals] $mean]
+    set removed {}
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set sinks [registers_below [[$gate findITerm GCLK] getNet]]
+        if {![llength $sinks]} {
+            continue
+        }
+        set gate_arrivals [lmap sink $sinks {pin_arrival $sink}]
+        set gate_mean [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+        # The chain in front of the gate, nearest first
+        set chain {}
+        set net [[$gate findITerm CLK] getNet]
+        while {[$net getITermCount] == 2} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clk_delay* [$driver getName]]} {
+                break
+            }
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        set excess [expr {$gate_mean - $mean - $eco_gate_trim_margin}]
+        if {$excess <= 0 || ![llength $chain]} {
+            continue
+        }
+        set delays [lmap buffer $chain {expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}}]
+        set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+        set count [expr {min(int(floor($excess / $step)), [llength $chain])}]
+        utl::info FLW 251 [format "%-40s %4d registers, mean %+6.1f ps, chain of %2d at %.1f ps: %d taken out" \
+            [$gate getName] [llength $sinks] [expr {$gate_mean - $mean}] [llength $chain] $step $count]
+        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+            lappend removed [$buffer getName]
+            bypass_buffer $buffer
+        }
+    }
+    utl::info FLW 254 "ECO: [llength $removed] delay buffers taken out of gate chains: $removed"
+}
+
+rename ::read_spef ::salu_eco_read_spef
+proc ::read_spef {args} {
+    uplevel 1 [list ::salu_eco_read_spef {*}$args]
+    set corner [lindex $args [expr {[lsearch -exact $args -corner] + 1}]]
+    if {$::eco_revision eq "A0" && $corner eq [lindex $::corners end]
+        && ![info exists ::eco_gates_trimmed]} {
+        set ::eco_gates_trimmed 1
+        trim_late_gates
+    }
+}
+
 # Drivers of long new nets
 # The repair reads the route's extraction, but the nets that it creates
 # have no parasitics (EST-0027) and are timed on the library's wire load,
