@@ -535,7 +535,11 @@ taps and the gates. The groups are then delayed to the latest by chains of
 BUFx2, and the slices' pins to the registers less the slice's insertion, in
 front of the junction. After the first global route the groups and the
 trunk are measured again on the route's parasitics and delayed where the
-route has moved them apart (flow/salu/balance.tcl).
+route has moved them apart (flow/salu/balance.tcl). On the routed
+database the A0 ECO takes delay buffers out of the chain in front of each
+gate copy whose registers read more than 10 ps after the mean of the
+``clk`` registers on the route's extraction, one for each step that the
+chain's buffers measure (flow/salu/eco.tcl); B0 freezes the tree.
 
 8 Budgets
 =========

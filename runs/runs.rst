@@ -79,6 +79,12 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 62  d562c30   salu        b0        \-          \-          \-      \-        \-    \-          ``tenth_pass.rst``
 63  bc8e473   salu_row    b0        +7.1        0           +1.3    0         0     2990.2      ``tenth_pass.rst``
 64  d499f84   salu        final     -50.3       -4901.3     +1.0    2334      0     6671.7      ``tenth_pass.rst``
+65  d499f84   salu        b0        \-          \-          \-      \-        \-    \-          ``eleventh_pass.rst``
+66  \-        salu        final     -86.4       -9386.5     +2.5    2737      0     6909.6      ``eleventh_pass.rst``
+67  0092620   salu        final     -66.5       -4698.4     +1.8    2501      0     6666.0      ``eleventh_pass.rst``
+68  \-        salu        final     -57.3       -3623.6     -1.2    2473      0     6633.2      ``eleventh_pass.rst``
+69  \-        salu        b0        \-          \-          \-      \-        \-    \-          ``eleventh_pass.rst``
+70  0092620   salu        b0        \-          \-          \-      \-        \-    \-          ``eleventh_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -192,3 +198,14 @@ figures of its whole sign-off run, equal to those of run 23. Run 64 is the
 ECO and final stage of ``d499f84`` on the route of run 60, built in a
 worktree, with the figures of sign-off's slack and electrical checks
 alone.
+
+Runs 65 to 70 are the eleventh pass (``eleventh_pass.rst``). Runs 65, 69
+and 70 are the top's B0 ECO on the finals of runs 64, 66 and 67, each
+stopped by its bound of 3% before its route (10.14%, 5.70% and 10.25% of
+the cells). Run 66 is the ECO and final stage with the A0 repair aimed at
+the B0 figures (70 ps, hold 5 ps higher), with its own final report's
+figures. Run 67 is the ECO and final stage of ``0092620`` on the route of
+run 60 (late gate copies' delay buffers taken out), with the figures of
+the top's whole sign-off run; run 68 the same with the copies taken to
+the mean, with sign-off's slack check alone. Runs 66 and 68 were built in
+scratch worktrees.

@@ -14,103 +14,111 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice: the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top: the final build of commit d562c30 on the 435 x 270 um outline](runs/salu_routed.png)
+![Routed top: the final build of commit 0092620 on the 435 x 270 um outline](runs/salu_routed.png)
 
 ## Status
 
 The design is **not signed off**. The slice is, in both revisions: its A0
 build (RTL of commit `d0f0253`) and its B0 ECO each give **SIGNOFF PASS**
-in whole sign-off runs with `--record` and with `--release` on the builds
-of the tenth pass (`runs/salu_row_signoff.txt`,
-`runs/salu_row_b0_signoff.txt`). The top is not: its whole sign-off run on
-the final build of commit `d562c30` gives SIGNOFF OPEN, open on setup at SS,
-hold at FF and data transition (`signoff/pending`), with every other check
-passing there, routing, DRC, LVS, grid, IR drop, clocks, gate-level runs,
-equivalence, coverage and mutants among them (`runs/salu_signoff.txt`,
-`runs/tenth_pass.rst`). The top's B0 is not built: its ECO needed 12.12% of
-the cells against the 3% that B0 allows.
+in whole sign-off runs with `--record` and with `--release`
+(`runs/salu_row_signoff.txt`, `runs/salu_row_b0_signoff.txt`). The top is
+not: its whole sign-off run on the final build of commit `0092620` (run 67)
+gives SIGNOFF OPEN, open on setup at SS and data transition
+(`signoff/pending`), with every other check passing there, hold, clocks,
+routing, DRC, LVS, grid, IR drop, gate-level runs, equivalence, coverage and
+mutants among them (`runs/salu_signoff.txt`, `runs/eleventh_pass.rst`). The
+top's B0 is not built: its ECO needed 5.70% of the cells at best against the
+3% that B0 allows.
 
 The top's final build comes from its floorplan, placement, clock tree and
 routes as in the seventh pass, then the ECO stage on the route's
-extraction. That ECO now gives each buffer that its repair adds, and each
-planned pass-through repeater, at least `BUFx4f` on nets of 40 um and
-`BUFx6f` on nets of 60 um (commit `d562c30`): the repair times its new nets
-on the library's wire load, had chosen `BUFx2` for segments of 60 to
-100 um across the slices, and those drivers alone were over 100 ps. Against
-the previous final (ECO of `9bd89f0`), sign-off reads setup at SS -58.6 ps
-(was -79.8), 359 pins over 100 ps at SS (1,872) and hold at FF -4.2 ps on
-the pass-through input registers (-2.6), and flat timing passes the
-conservative-update loop (+7.1 ps, was -24.9).
+extraction. That ECO gives the buffers that its repair adds, and the
+planned pass-through repeaters, at least `BUFx6f` on nets of 40 um (their
+new nets are timed on the library's wire load, and `BUFx2` on 60 to 100 um
+segments had missed the limit at the driver); it aims its hold repair
+10 ps higher at the input port registers, which lost about 9 ps between
+its figures and sign-off; and in A0 it takes delay buffers out of the
+chain in front of each clock gate copy whose registers read more than
+10 ps after the registers' mean on the route's extraction (commit
+`0092620`). The last change cured a port-skew miss of the chain of
+`d499f84`, whose whole sign-off run failed its clocks check at 52.6 ps
+(limit 50) on `req_instr[30]_reg`, a register of the request gate's copy 9
+behind seven delay buffers; that register now reads 555.9 ps at SS against
+580.3 ps, and the port skew is 46.6 ps.
 
-Setup and transition at the top have been missed after three different
+Setup and transition at the top have been missed after several different
 attempts: repair on the route's extraction (seventh pass), planned drop and
-rise buffers across the north row (ninth pass) and the sizing of the
-ECO's buffers by length (tenth pass). What limits them is the floorplan's
-routing: every request and result net crosses a north-row slice, about
-115 um where no buffer can stand, on minimum-width M6 and M7 (the top's
-signals keep to M1 to M7), and a drop of that length misses 100 ps at SS
-through its wire whatever drives it. A 0.16 um M7 rule halves that
-(median 117.5 to 61.2 ps on a probe of the ninth pass's drops) but has room
-for only about three quarters of a column's drop and rise nets. The top's
-clock junction net is also routed 346 um long for its 108 um, and its two
-branch buffers' inputs read 226.5 ps at SS.
+rise buffers across the north row (ninth pass), the sizing of the ECO's
+buffers by length (tenth pass) and the late gate copies' delay buffers
+taken out (eleventh pass). The best figures were setup -50.3 ps at SS and
+275 pins over 100 ps, both on the final of `d499f84`; each repair and route
+of the whole top moves them by about 15 ps and 20 to 90 pins. What limits
+them is the floorplan's routing: every request and result net crosses a
+north-row slice, about 115 um where no buffer can stand, on minimum-width
+M6 and M7 (the top's signals keep to M1 to M7), so a request passes about
+20 repair buffers and 750 ps across the die, and a segment of that length
+misses 100 ps at SS through its wire whatever drives it. A 0.16 um M7 rule
+halves that (median 117.5 to 61.2 ps on a probe of the ninth pass's drops)
+but has room for only about three quarters of a column's drop and rise
+nets. The top's clock junction net is also routed 346 um long for its
+108 um, and its two branch buffers' inputs are the worst transition pins
+(227.7 ps at SS).
 
-The build chain now is that of commit `d499f84`, whose ECO also aims its
-hold repair 10 ps higher at the input port registers and gives its new
-buffers `BUFx6f` from 40 um. Its final was judged only by sign-off's slack
-and electrical checks (run 64): hold and output setup pass at every corner,
-setup at SS is -50.3 ps and 275 pins are over 100 ps at SS. Its whole
-sign-off run, hand-off views and B0 ECO are not made yet, so the figures
-below are those of `d562c30`.
+The top's B0 ECO was tried on three A0 finals: those of `d562c30` and
+`d499f84`, repaired to 90 ps (12.12% and 10.14% of the cells), and an A0
+build repaired to 70 ps with 5 ps more hold margin (5.70%), which cost A0
+36 ps of setup and 109 more pins over 100 ps. Each stopped at the 3% bound,
+so the top has no B0 build and the chain keeps the A0 repair at 90 ps.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
 
-The slice's figures come from its whole sign-off runs on the builds of the
-tenth pass (equal to those recorded since the fifth pass), the top's from
-its whole sign-off run on the final build of `d562c30`
-(`runs/tenth_pass.rst`, section 6), with the cell counts, layout targets,
-B0 margins and flat figures from the own checks on those builds.
+The slice's figures come from its whole sign-off runs (equal to those
+recorded since the fifth pass), the top's from its whole sign-off run on
+the final build of `0092620` (`runs/eleventh_pass.rst`, section 4), with
+the cell counts, layout targets, B0 margins and flat figures from the own
+checks on those builds (section 5).
 
-| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (d562c30)                  | State  |
+| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (0092620)                  | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
 | Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,456 um2 (1.61 to 1)            | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -58.6 ps (233 endpoints)           | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | -4.2 ps at FF (236 endpoints) | open (top) |
-| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 359 pins over at SS, 239.2 ps      | open (top) |
-| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 36.3 ps at the register pins       | met    |
-| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 49.2 ps                            | met    |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 526.5 ps, 532.7 to 544.8 ps        | over   |
-| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.48% (VSS), 1.54% (VDD)           | met    |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -66.5 ps (255 endpoints)           | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +1.8, +5.6, +2.9 ps    | met    |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 296 pins over at SS, 227.7 ps      | open (top) |
+| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 36.5 ps at the register pins       | met    |
+| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 46.6 ps                            | met    |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 525.9 ps, 526.8 to 544.2 ps        | over   |
+| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.48% (VSS)                        | met    |
 | DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
-| B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | 12.12% needed, not built           | open (top) |
-| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 15.2 ps SS, 47.2 ps FF             | open (FF) |
+| B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | 5.70% at best, not built           | open (top) |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 17.4 ps SS, 47.0 ps FF             | open (FF) |
 | Slice utilization                             | 54%              | 54.3%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 17.3%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 3.69% (2,503 buffers)              | met    |
+| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 17.1%                              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 4.16% (2,849 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
 | Mutants caught                                | 85%, 70% control | 93.3%, 100%                  | 93.3%, 100%                  | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,233 (31,646 buffers and inverters); 238,105 in all | over |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,555 (31,968 buffers and inverters); 238,427 in all | over |
 
 Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS, also with
 `--release`); the slice's revision B0 (ECO within 3%, its limit check,
 SIGNOFF PASS, also with `--release`); the hand-off views of the slice in
 both revisions and of the top in A0, with their load check; the floorplan
-check of the top's outline; the top's routing after its ECO; the top's DRC,
-LVS, grid, IR drop, clocks, gate-level runs, equivalence, coverage and
-mutants in its whole sign-off run; the conservative-update loop in flat
-timing; the ECO stage in the chain; CI.
+check of the top's outline; the top's routing after its ECO; the top's
+hold, clocks (port skew among them), DRC, LVS, grid, IR drop, gate-level
+runs, equivalence, coverage and mutants in its whole sign-off run; the
+ECO stage in the chain; CI.
 
-Open: the top's A0 sign-off on setup (-58.6 ps at SS), hold at FF
-(-4.2 ps on the pass-through input registers) and data transition (359
-pins over 100 ps at SS), the first and last missed after three attempts
-and limited by the floorplan's routing across the north row; the clock
-junction net's detour; flat timing (setup at SS, hold at FF on the result
-outputs, the levels' clock offset at FF of 47.2 ps); the clock insertion
-at SS (527 ps against about 450); the cell count (12,032 transition and
-7,619 placement repair buffers at the top); the top's B0 (12.12% of the
-cells needed against 3%) and with it the top's B0 views; release 1.0.
+Open: the top's A0 sign-off on setup (-66.5 ps at SS, best -50.3 ps) and
+data transition (296 pins over 100 ps at SS, best 275), both missed after
+several attempts and limited by the floorplan's routing across the north
+row; the top's B0 (5.70% of the cells at best against 3%, missed after
+three attempts) and with it the top's B0 views; the clock junction net's
+detour; flat timing (setup at SS, the conservative-update loop at SS
+-9.6 ps, hold at FF on the result outputs, the levels' clock offset at FF
+of 47.0 ps); the clock insertion at SS (526 ps against about 450); the
+cell count (12,010 transition and 7,619 placement repair buffers at the
+top).
 
 ## Required tools
 
