@@ -676,8 +676,8 @@ caught by a test. Such changes are listed in the following table with the reason
 Change                                         Reason
 =============================================  ==================================================
 ``salu_ring_stop``, line 218:                  The change drops an access only if it starts while
-``~acknowledge_sync`` inverted, in the logic  the synchronized acknowledge of the last access is
-of ``access_armed``                            still high. A frame is accepted only after the
+``~acknowledge_sync`` inverted, in the         the synchronized acknowledge of the last access is
+logic of ``access_armed``                      still high. A frame is accepted only after the
                                                last request has fallen, and its access starts at
                                                beat 5, five ring cycles later. The core drops its
                                                acknowledge within four core cycles of the falling

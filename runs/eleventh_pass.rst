@@ -206,7 +206,28 @@ from the final of run 67 and loaded them (11 of 11 passed); the manifest
 names the sign-off verdict OPEN. The slice's views of both revisions are
 those of the tenth pass, whose inputs are unchanged. The B0 top has none.
 
-7 Not done in this pass
+7 Sign-off runs of the slice on this pass's files
+=================================================
+
+The slice's builds are those of the tenth pass; no file that their stages
+read changed since. On the files of ``e279abd`` (records of this pass),
+each run in its own folder, three jobs each, two runs side by side:
+
+==============================================  =====================================================
+Run                                             Verdict
+==============================================  =====================================================
+``salu_row.toml -j 3 --record``                 SIGNOFF PASS, 28 passed, figures unchanged
+``salu_row_b0.toml -j 3 --record``              SIGNOFF PASS, 29 passed, figures unchanged
+``salu_row.toml -j 3 --release``                SIGNOFF PASS, 29 passed (record compared)
+``salu_row_b0.toml -j 3 --release``             SIGNOFF PASS, 30 passed (record compared)
+==============================================  =====================================================
+
+``make handoff-A0-salu_row handoff-B0-salu_row`` then wrote the slice's
+manifests again, naming these runs (the views themselves were unchanged),
+and ``make handoff-check-A0-salu_row handoff-check-B0-salu_row`` loaded
+them (11 of 11 passed each).
+
+8 Not done in this pass
 =======================
 
 No route with a wider M7 or M6 rule was built. The clock junction's net

@@ -112,8 +112,8 @@ Pass-through west gate, 5 gates  512        479.8 ps    471.0 to 485.1 ps
 Pass-through east gate, 5 gates  512        473.6 ps    446.4 to 483.4 ps
 Request gate, 8 gates            209        482.9 ps    467.0 to 542.1 ps
 Hash gate, 3 gates               160        457.2 ps    445.5 to 471.9 ps
-Slice clock pins (8)             \-         271.1 to 273.2 ps, slices'
-                                            registers 479.1 ps
+Slice clock pins (8)             \-         \-          271.1 to 273.2 ps
+Slices' registers                \-         479.1 ps    \-
 ===============================  =========  ==========  ==================
 
 The worst paths' clocks before (build of ``c0aa446``) and after are

@@ -77,20 +77,20 @@ timing is not comparable with the other runs. All ran on eight threads but
 49 to 52 (three to four). Band: rows of the band; registers: where the
 north registers are anchored; band in um.
 
-=====  =====  ================  ===================================  ===========  ===========  ===========  ===========
-Run    Band   Registers         Buffers                              global       place        tree         grt
-=====  =====  ================  ===================================  ===========  ===========  ===========  ===========
-49     3.24   above the band    fixed, one site apart                +98.0 (div)  DPL-0036     \-           \-
-50     6.48   above the band    fixed, one site apart                -420.7       overlaps     \-           \-
-51     3.24   above the band    fixed, clear of taps                 +98.0 (div)  DPL-0036     \-           \-
-52     6.48   above the band    fixed, clear of taps                 -685.3       overlaps     \-           \-
-53     6.48   above the band    fixed, released in legalization      +118.4 (div) \-           \-           \-
-54     \-     strip bottom      none (flow of ``1f3b49b``)           -213.4       -45.3        \-           \-
-55     6.48   strip bottom      fixed, released in legalization      -178.1       -16.1        +9.1         -133.4
-56     6.48   above the band    moved by global placement, put back  -790.6       \-           \-           \-
-57     6.48   strip bottom      as 55, drops not chained             -339.3       -105.6       -22.5        -139.0
-58     6.48   strip bottom      as 55, index logic in regions        -2232.5      \-           \-           \-
-=====  =====  ================  ===================================  ===========  ===========  ===========  ===========
+=====  =====  ================  ===================================  ============  ===========  ===========  ===========
+Run    Band   Registers         Buffers                              global        place        tree         grt
+=====  =====  ================  ===================================  ============  ===========  ===========  ===========
+49     3.24   above the band    fixed, one site apart                +98.0 (div)   DPL-0036     \-           \-
+50     6.48   above the band    fixed, one site apart                -420.7        overlaps     \-           \-
+51     3.24   above the band    fixed, clear of taps                 +98.0 (div)   DPL-0036     \-           \-
+52     6.48   above the band    fixed, clear of taps                 -685.3        overlaps     \-           \-
+53     6.48   above the band    fixed, released in legalization      +118.4 (div)  \-           \-           \-
+54     \-     strip bottom      none (flow of ``1f3b49b``)           -213.4        -45.3        \-           \-
+55     6.48   strip bottom      fixed, released in legalization      -178.1        -16.1        +9.1         -133.4
+56     6.48   above the band    moved by global placement, put back  -790.6        \-           \-           \-
+57     6.48   strip bottom      as 55, drops not chained             -339.3        -105.6       -22.5        -139.0
+58     6.48   strip bottom      as 55, index logic in regions        -2232.5       \-           \-           \-
+=====  =====  ================  ===================================  ============  ===========  ===========  ===========
 
 Setup WNS in ps at SS; (div): global placement diverged and went back to a
 snapshot. Run 53 was stopped after global placement, run 56 too: there the

@@ -159,7 +159,7 @@ ended within about a minute (with congestion), and its detailed route
 detailed route passes over the whole die.
 
 6 The ECO's detailed route of the build of ``40305ff``
-=====================================================
+======================================================
 
 The build folder kept the routed top of ``40305ff`` from the pass before,
 and ``make salu-final -o build/salu_row/6_final.odb`` started the ECO

@@ -18,10 +18,15 @@ once and placed eight times, and the top `salu`.
 
 ## Status
 
+Release 1.0 (tag `v1.0`, *Stateful ALU Stage: Release 1.0* in `doc/`)
+hands off the slice in both revisions and the top in A0, and lists what the
+top misses.
+
 The design is **not signed off**. The slice is, in both revisions: its A0
 build (RTL of commit `d0f0253`) and its B0 ECO each give **SIGNOFF PASS**
-in whole sign-off runs with `--record` and with `--release`
-(`runs/salu_row_signoff.txt`, `runs/salu_row_b0_signoff.txt`). The top is
+in whole sign-off runs with `--record` and with `--release` on the files
+of commit `e279abd` (`runs/salu_row_signoff.txt`,
+`runs/salu_row_b0_signoff.txt`). The top is
 not: its whole sign-off run on the final build of commit `0092620` (run 67)
 gives SIGNOFF OPEN, open on setup at SS and data transition
 (`signoff/pending`), with every other check passing there, hold, clocks,
@@ -107,7 +112,7 @@ both revisions and of the top in A0, with their load check; the floorplan
 check of the top's outline; the top's routing after its ECO; the top's
 hold, clocks (port skew among them), DRC, LVS, grid, IR drop, gate-level
 runs, equivalence, coverage and mutants in its whole sign-off run; the
-ECO stage in the chain; CI.
+ECO stage in the chain; release 1.0 with the top's misses listed; CI.
 
 Open: the top's A0 sign-off on setup (-66.5 ps at SS, best -50.3 ps) and
 data transition (296 pins over 100 ps at SS, best 275), both missed after
@@ -182,7 +187,7 @@ reads its script as it goes.
 
 | Path                 | Contents                                                  |
 |----------------------|-----------------------------------------------------------|
-| `doc/`               | Specification, interface, review table, integration notes |
+| `doc/`               | Specification, interface, review table, integration notes, release note |
 | `rtl/`               | SystemVerilog of both levels, one module per file         |
 | `tb/`                | Reference model and testbench; scan shift and four-state benches; SRAM simulation model |
 | `constraints/`       | SDC of each level and mode, revision figures              |
