@@ -59,8 +59,9 @@ Run     A0 final                                   Nets over target   Repair  Ho
 ======  =========================================  =================  ======  =====  =======  =======
 
 Each stopped at its bound (FLW-0215) before its route. Run 66 is the A0
-build tightened for B0 that the closure plan names: its ECO (scratch
-worktree, on the route of run 60) repaired data nets with a 30% margin
+build tightened for B0, with a transition margin in its repair so that B0
+might fit: its ECO (scratch worktree, on the route of run 60) repaired
+data nets with a 30% margin
 (70 ps) and hold with 5 ps more margin, and its B0 ECO repaired with a 5%
 margin (71.25 ps). That A0 ECO changed 18.18% of the cells (4,974 repair
 and 800 hold buffers, 3,235 resized), and its own report read setup at SS
