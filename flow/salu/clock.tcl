@@ -112,10 +112,19 @@ foreach gate [insts_of_master ICG*] {
 }
 
 # ---------------------------------------------------------------------------
-# Trunk to the slices
+# Branches to the slices
 # ---------------------------------------------------------------------------
-# Each group's four clock pins meet at its centre, and the junction lies
-# midway between the centres, so both branches are mirror images.
+# Each group's four clock pins meet at its centre, where the group's
+# vertical channel crosses the central channel. The junction stands in the
+# north strip below the root, and each branch runs along the north strip on
+# M6 and then down its group's vertical channel on M7, so that both
+# branches are mirror images and no clock wire runs along the central
+# channel. The global route counts most of its overflow on M6 within 25 um
+# of that channel, and there a junction at the channels' middle crossing,
+# with its branches along the channel, was routed on 103 um of M6 and
+# 243 um of M7 for 108 um between its pins: 101 ps and 228 ps of transition
+# at SS, and the slices' pins 106 ps later on the route than on the
+# estimate (build of commit 0092620).
 set placed_buffers {}
 set slice_groups {}
 foreach columns {{0 1} {2 3}} side {west east} {
@@ -133,9 +142,14 @@ foreach columns {{0 1} {2 3}} side {west east} {
     }
     lappend slice_groups $side $pins [expr {[tcl::mathop::+ {*}$xs] / 4}] [expr {[tcl::mathop::+ {*}$ys] / 4}]
 }
-lassign $slice_groups - - west_x west_y - - east_x east_y
-set junction_x [expr {($west_x + $east_x) / 2}]
-set junction_y [expr {($west_y + $east_y) / 2}]
+
+# The root stands just inside the core below the port, the register
+# branch's buffer below it, and the junction below that.
+set port_box [[$block findBTerm clk] getBBox]
+set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_y [expr {[um [[$block getCoreArea] yMax]] - 2.0}]
+set junction_x $root_x
+set junction_y [expr {$root_y - 6.0}]
 
 # One driver for each slice pin at the centre keeps the pins' edges under
 # 40 ps, where a single buffer for the four pins (82 fF) gave 110 ps.
@@ -145,24 +159,18 @@ foreach {side pins x y} $slice_groups {
     foreach pin $pins {
         lappend drivers [input_of [chain_buffers clk $pin [list [list $x $y]] clk_slice]]
     }
-    set points [lrange [line_points $junction_x $junction_y $x $y] 1 end]
+    set branch_corners [list [list $x $y] [list $x $junction_y] [list $junction_x $junction_y]]
+    set points [lrange [path_points $branch_corners] 1 end]
     lappend branch_inputs [input_of [chain_buffers clk $drivers $points clk_branch_$side]]
 }
 set junction [chain_buffers clk $branch_inputs [list [list $junction_x $junction_y]] clk_junction]
-
-# The root stands just inside the core below the port.
-set port_box [[$block findBTerm clk] getBBox]
-set root_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set root_y [expr {[um [[$block getCoreArea] yMax]] - 2.0}]
-set points [lrange [line_points $junction_x $root_y $junction_x $junction_y] 1 end]
-set trunk [chain_buffers clk [input_of $junction] $points clk_trunk]
 set root [chain_buffers clk [net_loads clk] [list [list $root_x $root_y]] clk_root]
 
 # The register branch leaves the root through one buffer, so that its delay
 # chain drives a single pin in steps of about 15 ps. That buffer drives the
 # first stage of every zone and gate chain, up to one trunk step away each,
 # and a BUFx16f gave it 72 ps edges at SS.
-set branch_loads [lsearch -all -inline -not -exact [net_loads [output_net $root]] [input_of $trunk]]
+set branch_loads [lsearch -all -inline -not -exact [net_loads [output_net $root]] [input_of $junction]]
 set branch [chain_buffers [output_net $root] $branch_loads \
     [list [list $root_x [expr {$root_y - 3.0}]]] clk_registers_root $clock_root_buffer]
 
@@ -204,9 +212,21 @@ proc feed_taps {net pins origin name} {
         lappend taps [list $point [get_pins $tap/A] [output_net $tap]]
     }
 
+    # A tap in a side strip is fed along the north strip on M6 and down the
+    # strip on M7. A straight line from the root to the far end of a side
+    # strip put the chain's buffers in the channels on its way, and its
+    # nets along the central channel were routed with detours of up to
+    # 56 um (build of commit 0092620).
+    global slices_west slices_east slices_top
     set heads {}
     foreach tap $taps {
-        set points [lrange [line_points {*}$origin {*}[lindex $tap 0]] 1 end]
+        lassign [lindex $tap 0] tap_x tap_y
+        if {($tap_x < $slices_west || $tap_x > $slices_east) && $tap_y < $slices_top} {
+            set tap_corners [list [list $tap_x $tap_y] [list $tap_x [lindex $origin 1]] $origin]
+            set points [lrange [path_points $tap_corners] 1 end]
+        } else {
+            set points [lrange [line_points {*}$origin {*}[lindex $tap 0]] 1 end]
+        }
         if {[llength $points]} {
             lappend heads [input_of [chain_buffers $net [lindex $tap 1] $points ${name}_feed]]
         } else {

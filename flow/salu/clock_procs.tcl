@@ -27,6 +27,37 @@ proc line_points {x0 y0 x1 y1} {
     return $points
 }
 
+# Points along a path of corners, from its far end (the first corner) back
+# towards its near end (the last, left out), in equal steps of routed length
+# of at most one trunk step each. A path of two corners gives the points of
+# line_points.
+proc path_points {corners} {
+    global clock_trunk_step
+    set lengths {}
+    set total 0.0
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set steps [expr {max(1, int(ceil($total / $clock_trunk_step)))}]
+    set points {}
+    for {set k 0} {$k < $steps} {incr k} {
+        set distance [expr {$total * $k / double($steps)}]
+        set leg 0
+        while {$leg < [llength $lengths] - 1 && $distance > [lindex $lengths $leg]} {
+            set distance [expr {$distance - [lindex $lengths $leg]}]
+            incr leg
+        }
+        lassign [lindex $corners $leg] x0 y0
+        lassign [lindex $corners [expr {$leg + 1}]] x1 y1
+        set length [lindex $lengths $leg]
+        set fraction [expr {$length > 0 ? $distance / $length : 0.0}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    return $points
+}
+
 # One placed buffer in front of the loads. The tool appends a number to
 # the name, so the name made is returned. Nets take a name of their own,
 # since a buffer and a net of one name break the Verilog netlist.
