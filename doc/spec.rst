@@ -418,7 +418,7 @@ North strip         435 x 30.24 um       Input registers, hash unit, result coll
                                          configuration agent, ring stop
 Slice               95.904 x 112.32 um   Slice master, all pins on its channel side
 Central channel     10.8 um high         Both ``salu_min4``, request repeaters
-Vertical channels   11.66 um wide (3)    Clock trunk, pass-through and request repeaters
+Vertical channels   11.66 um wide (3)    Clock branches, pass-through and request repeaters
 West, east strips   8.21 um wide         Pass-through registers, ring pins
 ==================  ===================  ===================================================
 
@@ -490,14 +490,21 @@ because M5 pins on the track next to an M5 strap stood 12 nm from it.
 7 Clock tree
 ============
 
-The root of ``clk`` enters at the centre of the north edge. A balanced trunk runs
-down the middle vertical channel to the central channel and branches west and
-east to the two group centres, where each branch feeds four slice clock pins.
-Each slice builds its own tree from its corner, so the eight slice trees are
-equal and the conservative-update loop sees only the trunk's skew. The top's own
-registers hang on a separate branch balanced to the slices' insertion delay.
-SRAM clock pins are joined to the register tree after it is built. ``ring_clk``
-enters on the west edge and reaches only the ring stop.
+The root of ``clk`` enters at the centre of the north edge. The junction for
+the slices stands in the north strip just below the root. From it a branch
+runs west and one east along the north strip on M6, then down the vertical
+channel between its group's columns on M7, to the group's centre where the
+central channel crosses that channel, and there feeds four slice clock pins.
+No clock chain runs along the central channel, where the global route counts
+most of its M6 overflow: a junction at the middle crossing of the channels,
+with its branches along the central channel, was routed 346 um long for
+108 um between its pins, and the slices' pins read 106 ps later on the route
+than on the estimate. Each slice builds its own tree from its corner, so the
+eight slice trees are equal and the conservative-update loop sees only the
+branches' skew. The top's own registers hang on a separate branch balanced to
+the slices' insertion delay. SRAM clock pins are joined to the register tree
+after it is built. ``ring_clk`` enters on the west edge and reaches only the
+ring stop.
 
 The insertion delay at SS is held to about 450 ps at the registers of both
 levels. The longest branch sets it: from the root to the far ends of the
@@ -511,14 +518,14 @@ uncommon part of the launch and capture clocks. At 730 to 800 ps (the
 first full pass) that cost the 390 um pass-through cycle about 80 ps; at
 450 ps with a common part of about 80 ps it costs under 40 ps.
 
-The trunk, the branches and the feeds are chains of BUFx16f placed every
-80 um or less, and their nets are marked as clock nets, so that they are
+The branches and the feeds are chains of BUFx16f in equal steps of at most
+80 um of routed length, and their nets are marked as clock nets, so that they are
 estimated on M6 and routed on M6 and M7 only (the router's clock layers
 apply to clock nets above the leaves). They keep the default width and
 spacing. Wider M6 and M7 must come from the layers' width table (0.16 um
 next), and at these lengths the wire adds only a few ps a step. A rule of
-double spacing was tried on the 120 trunk and feed nets: the global router
-dropped it from the junction, the west branch and the ring feeds, where the
+double spacing was tried on the 120 trunk and feed nets of an earlier tree:
+the global router dropped it from the junction, the west branch and the ring feeds, where the
 channels run short of tracks, restarted its overflow rounds after each,
 and had not ended after 35 minutes.
 
@@ -528,7 +535,10 @@ hash and ring hold gates) is copied once for each 50 um bin of its
 registers (square bins, so that registers far apart across the gate's
 longer side get copies of their own), each copy beside its bin, with the
 gate's enable and test enable. Every copy and every zone of ungated registers is cut into bins
-with a tap each, and each tap has a chain of its own from the root. A row
+with a tap each, and each tap has a chain of its own from the root. A chain
+to a tap in a side strip runs along the north strip and down the side
+strip; other chains run on the straight line from the root, their buffers
+legalized into the channels on the way. A row
 of taps along one spine of buffers, as in the earlier tree, spread one
 zone's taps over 150 ps. The tree builder makes only the trees below the
 taps and the gates. The groups are then delayed to the latest by chains of
