@@ -133,19 +133,19 @@ registers. ``ring_clk`` is asynchronous to ``clk``.
 
 The mean clock arrival at the registers, measured from the clock pin, is
 given in the following table for the A0 views that are handed off (the
-top's final build of commit ``0092620``, not signed off).
+top's final build of commit ``722f2ed``, not signed off).
 
 =========  =======  ================  ================  ====================
 Revision   Corner   ``clk``, top      ``clk``, slices   ``ring_clk``, top
 =========  =======  ================  ================  ====================
-A0         SS       525.9 ps          526.8 to 544.2    385.8 ps
-A0         TT       394.1 ps          \-                299.3 ps
-A0         FF       318.1 ps          354.9 to 370.4    249.3 ps
+A0         SS       449.9 ps          441.4 to 446.0    366.6 ps
+A0         TT       338.9 ps          \-                282.5 ps
+A0         FF       275.3 ps          282.5 to 286.1    234.3 ps
 =========  =======  ================  ================  ====================
 
 The top's figures come from its whole sign-off run and the slices' from
-flat timing on the final netlists (*Run record: eleventh pass*, sections 4
-and 5). The top has no B0 build, so B0 is handed off for the slice alone,
+flat timing on the final netlists (*Run record: twelfth pass*, sections 5
+and 6). The top has no B0 build, so B0 is handed off for the slice alone,
 whose clock tree B0 does not change.
 
 4 Timing at the ports
@@ -303,7 +303,8 @@ The slice's B0 ECO (*Run record: fifth pass*, section 3) changed 539 of its
 23,234 cells (2.32%): 90 transition buffers, 445 hold buffers and 4 resized
 cells, none moved. After it the slice has +7.1 ps of setup at SS, +1.3 ps of
 hold at FF with 10 ps of uncertainty, and 72.6 ps of worst data transition
-at SS, in its whole B0 sign-off run. The top's B0 ECO was tried on three
-A0 finals and needed 12.12%, 10.14% and, on an A0 build repaired to 70 ps,
-5.70% of the cells; each stopped at the 3% bound, so the top has no B0
-build (*Run record: eleventh pass*, section 2).
+at SS, in its whole B0 sign-off run. The top's B0 ECO was tried on four
+A0 finals and needed 12.12%, 10.14%, 9.91% and, on an A0 build repaired
+to 70 ps, 5.70% of the cells; each stopped at the 3% bound, so the top has
+no B0 build (*Run record: eleventh pass*, section 2; *Run record: twelfth
+pass*, section 7).

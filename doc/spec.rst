@@ -516,7 +516,10 @@ shortest and longest clock paths). Every other group is delayed to the
 latest one. A lower insertion matters because the derates of 5% act on the
 uncommon part of the launch and capture clocks. At 730 to 800 ps (the
 first full pass) that cost the 390 um pass-through cycle about 80 ps; at
-450 ps with a common part of about 80 ps it costs under 40 ps.
+450 ps with a common part of about 80 ps it costs under 40 ps. The final
+build of commit ``722f2ed`` reads 449.9 ps at SS at the top's registers in
+its whole sign-off run, and 441.4 to 446.0 ps at the slices' registers in
+flat timing (*Run record: twelfth pass*, sections 5 and 6).
 
 The branches and the feeds are chains of BUFx16f in equal steps of at most
 80 um of routed length, and their nets are marked as clock nets, so that they are

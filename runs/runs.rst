@@ -85,6 +85,9 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 68  \-        salu        final     -57.3       -3623.6     -1.2    2473      0     6633.2      ``eleventh_pass.rst``
 69  \-        salu        b0        \-          \-          \-      \-        \-    \-          ``eleventh_pass.rst``
 70  0092620   salu        b0        \-          \-          \-      \-        \-    \-          ``eleventh_pass.rst``
+71  722f2ed   salu        final     -43.3       -2815.0     +0.7    2475      0     6631.5      ``twelfth_pass.rst``
+72  \-        salu        grt       -84.7       -6549.4     +10.1   2121      \-    6187.8      ``twelfth_pass.rst``
+73  722f2ed   salu        b0        \-          \-          \-      \-        \-    \-          ``twelfth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -209,3 +212,15 @@ run 60 (late gate copies' delay buffers taken out), with the figures of
 the top's whole sign-off run; run 68 the same with the copies taken to
 the mean, with sign-off's slack check alone. Runs 66 and 68 were built in
 scratch worktrees.
+
+Runs 71 to 73 are the twelfth pass (``twelfth_pass.rst``). Run 71 is the
+top's clock tree, global and detailed route, ECO and final stage of
+``722f2ed`` from the placement of run 60 (the slices' clock branches and
+the side-strip feeds out of the central channel), with the figures of the
+top's whole sign-off run (hold at FF) and the overflow of its ECO's
+global route; its tree and global route were built in a scratch worktree on
+eight threads and taken into the build folder. Run 72 is the same tree
+with the junction change alone, built to its global route in a scratch
+worktree, with its global route's figures (hold at FF). Run 73 is the
+top's B0 ECO on the final of run 71, stopped by its bound (9.91% of the
+cells) before its route.

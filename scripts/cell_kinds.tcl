@@ -11,12 +11,13 @@ if {![info exists env(KINDS_DB)] || ![file isfile $env(KINDS_DB)]} {
 }
 read_db $env(KINDS_DB)
 
-# Name patterns by origin, first match wins
+# Name patterns by origin, first match wins (the delay buffers' names
+# begin as the placed clock buffers' do)
 set kinds {
     interface_repeater  {repeater*}
+    clock_delay         {clk_delay* clk_group_delay* clk_trunk_delay* clk_branch_delay* clk_tap_delay* ring_delay*}
     clock_placed        {clk_root* clk_trunk* clk_junction* clk_branch_* clk_slice* clk_registers_root*
                          clk_*_feed* clk_*_tap* clk_gate* ring_root* ring_trunk* ring_gates* ring_registers_*}
-    clock_delay         {clk_delay* clk_group_delay* clk_trunk_delay* clk_branch_delay* clk_tap_delay* ring_delay*}
     clock_tree          {clkbuf_* clkload*}
     port_buffer         {input* output*}
     hold                {hold*}

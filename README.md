@@ -14,7 +14,7 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice: the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top: the final build of commit 0092620 on the 435 x 270 um outline](runs/salu_routed.png)
+![Routed top: the final build of commit 722f2ed on the 435 x 270 um outline](runs/salu_routed.png)
 
 ## Status
 
@@ -27,13 +27,15 @@ build (RTL of commit `d0f0253`) and its B0 ECO each give **SIGNOFF PASS**
 in whole sign-off runs with `--record` and with `--release` on the files
 of commit `e279abd` (`runs/salu_row_signoff.txt`,
 `runs/salu_row_b0_signoff.txt`). The top is
-not: its whole sign-off run on the final build of commit `0092620` (run 67)
+not: its whole sign-off run on the final build of commit `722f2ed` (run 71)
 gives SIGNOFF OPEN, open on setup at SS and data transition
 (`signoff/pending`), with every other check passing there, hold, clocks,
 routing, DRC, LVS, grid, IR drop, gate-level runs, equivalence, coverage and
-mutants among them (`runs/salu_signoff.txt`, `runs/eleventh_pass.rst`). The
+mutants among them (`runs/salu_signoff.txt`, `runs/twelfth_pass.rst`). The
 top's B0 is not built: its ECO needed 5.70% of the cells at best against the
-3% that B0 allows.
+3% that B0 allows. Release 1.0 hands off the top built on the chain of `0092620`; the
+builds and figures below are those of the later commit `722f2ed`, which
+has no release.
 
 The top's final build comes from its floorplan, placement, clock tree and
 routes as in the seventh pass, then the ECO stage on the route's
@@ -51,13 +53,28 @@ chain in front of each clock gate copy whose registers read more than
 behind seven delay buffers; that register now reads 555.9 ps at SS against
 580.3 ps, and the port skew is 46.6 ps.
 
+Commit `722f2ed` takes the top's clock out of the central channel, where
+the global route counts most of its M6 overflow and had routed the clock
+junction's net 346 um long for its 108 um: the slices' branches now run
+from a junction below the root along the north strip and down their
+groups' vertical channels, and chains to the side strips along the north
+strip and down the strips. The slices' clock pins read on the route what
+the estimate gave them (240.0 against 238.2 ps; 360.7 ps before), the
+delay that the balance had put in front of both the slices and the top's
+registers is gone, and the mean clock arrival at the top's registers at SS
+is 449.9 ps in sign-off (525.9 ps), the specification's figure of about
+450 ps. The same build gained 23 ps of setup and moved the levels' clock
+offset at FF in flat timing from 47.0 to 5.2 ps.
+
 Setup and transition at the top have been missed after several different
 attempts: repair on the route's extraction (seventh pass), planned drop and
 rise buffers across the north row (ninth pass), the sizing of the ECO's
 buffers by length (tenth pass) and the late gate copies' delay buffers
-taken out (eleventh pass). The best figures were setup -50.3 ps at SS and
-275 pins over 100 ps, both on the final of `d499f84`; each repair and route
-of the whole top moves them by about 15 ps and 20 to 90 pins. What limits
+taken out (eleventh pass) and the clock's branches moved out of the central
+channel (twelfth pass). The best figures are setup -43.3 ps at SS, on the
+final of `722f2ed`, and 275 pins over 100 ps, on the final of `d499f84`
+(283 on that of `722f2ed`); each repair and route of the whole top moves
+them by about 15 ps and 20 to 90 pins. What limits
 them is the floorplan's routing: every request and result net crosses a
 north-row slice, about 115 um where no buffer can stand, on minimum-width
 M6 and M7 (the top's signals keep to M1 to M7), so a request passes about
@@ -65,45 +82,46 @@ M6 and M7 (the top's signals keep to M1 to M7), so a request passes about
 misses 100 ps at SS through its wire whatever drives it. A 0.16 um M7 rule
 halves that (median 117.5 to 61.2 ps on a probe of the ninth pass's drops)
 but has room for only about three quarters of a column's drop and rise
-nets. The top's clock junction net is also routed 346 um long for its
-108 um, and its two branch buffers' inputs are the worst transition pins
-(227.7 ps at SS).
+nets. The worst transition pins are the pass-through bus's planned
+repeaters at the ends of segments of about 107 um across a slice (233.5 ps
+at SS).
 
-The top's B0 ECO was tried on three A0 finals: those of `d562c30` and
-`d499f84`, repaired to 90 ps (12.12% and 10.14% of the cells), and an A0
-build repaired to 70 ps with 5 ps more hold margin (5.70%), which cost A0
-36 ps of setup and 109 more pins over 100 ps. Each stopped at the 3% bound,
-so the top has no B0 build and the chain keeps the A0 repair at 90 ps.
+The top's B0 ECO was tried on four A0 finals: those of `d562c30`,
+`d499f84` and `722f2ed`, repaired to 90 ps (12.12%, 10.14% and 9.91% of
+the cells), and an A0 build repaired to 70 ps with 5 ps more hold margin
+(5.70%), which cost A0 36 ps of setup and 109 more pins over 100 ps. Each
+stopped at the 3% bound, so the top has no B0 build and the chain keeps
+the A0 repair at 90 ps.
 
 The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
 two assertion-only changes since (commits `c413e05` and `d0f0253`).
 
 The slice's figures come from its whole sign-off runs (equal to those
 recorded since the fifth pass), the top's from its whole sign-off run on
-the final build of `0092620` (`runs/eleventh_pass.rst`, section 4), with
+the final build of `722f2ed` (`runs/twelfth_pass.rst`, section 5), with
 the cell counts, layout targets, B0 margins and flat figures from the own
-checks on those builds (section 5).
+checks on those builds (section 6).
 
-| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (0092620)                  | State  |
+| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (722f2ed)                  | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
 | Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,456 um2 (1.61 to 1)            | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -66.5 ps (255 endpoints)           | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +1.8, +5.6, +2.9 ps    | met    |
-| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 296 pins over at SS, 227.7 ps      | open (top) |
-| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 36.5 ps at the register pins       | met    |
-| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 46.6 ps                            | met    |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 525.9 ps, 526.8 to 544.2 ps        | over   |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -43.3 ps (214 endpoints)           | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +15.5, +8.4, +0.7 ps   | met    |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 283 pins over at SS, 233.5 ps      | open (top) |
+| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 39.9 ps at the register pins       | met    |
+| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 33.6 ps                            | met    |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.9 ps, 441.4 to 446.0 ps        | met    |
 | Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.48% (VSS)                        | met    |
 | DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
 | B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | 5.70% at best, not built           | open (top) |
-| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 17.4 ps SS, 47.0 ps FF             | open (FF) |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 11.7 ps SS, 5.2 ps FF              | met    |
 | Slice utilization                             | 54%              | 54.3%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 17.1%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 4.16% (2,849 buffers)              | met    |
+| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 16.5%                              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 4.03% (2,686 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
 | Mutants caught                                | 85%, 70% control | 93.3%, 100%                  | 93.3%, 100%                  | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,555 (31,968 buffers and inverters); 238,427 in all | over |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,207 (31,620 buffers and inverters); 238,079 in all | over |
 
 Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS, also with
 `--release`); the slice's revision B0 (ECO within 3%, its limit check,
@@ -112,18 +130,17 @@ both revisions and of the top in A0, with their load check; the floorplan
 check of the top's outline; the top's routing after its ECO; the top's
 hold, clocks (port skew among them), DRC, LVS, grid, IR drop, gate-level
 runs, equivalence, coverage and mutants in its whole sign-off run; the
-ECO stage in the chain; release 1.0 with the top's misses listed; CI.
+top's clock insertion at SS (449.9 ps) and the levels' clock offset and
+hold in flat timing; the ECO stage in the chain; release 1.0 with the
+top's misses listed; CI.
 
-Open: the top's A0 sign-off on setup (-66.5 ps at SS, best -50.3 ps) and
-data transition (296 pins over 100 ps at SS, best 275), both missed after
-several attempts and limited by the floorplan's routing across the north
-row; the top's B0 (5.70% of the cells at best against 3%, missed after
-three attempts) and with it the top's B0 views; the clock junction net's
-detour; flat timing (setup at SS, the conservative-update loop at SS
--9.6 ps, hold at FF on the result outputs, the levels' clock offset at FF
-of 47.0 ps); the clock insertion at SS (526 ps against about 450); the
-cell count (12,010 transition and 7,619 placement repair buffers at the
-top).
+Open: the top's A0 sign-off on setup (-43.3 ps at SS, its best) and
+data transition (283 pins over 100 ps at SS, best 275), both missed after
+several attempts and limited by the floorplan's routing across the
+slices; the top's B0 (5.70% of the cells at best against 3%, missed after
+four attempts) and with it the top's B0 views; flat timing at SS (setup
+-45.1 ps, the conservative-update loop -30.5 ps); the cell count (11,931
+transition and 7,623 placement repair buffers at the top).
 
 ## Required tools
 
