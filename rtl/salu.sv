@@ -40,7 +40,7 @@ module salu (
   output logic [9:0]   scan_out
 );
 
-  logic [7:1]       core_stage_rst_n;
+  logic [2:1]       core_stage_rst_n;
   logic             row_rst_n;
   logic [1:1]       ring_stage_rst_n;
 
@@ -87,7 +87,7 @@ module salu (
   // Reset pipelines
   // ------------------------------------------------------------------------
   salu_reset_pipe #(
-    .DEPTH (7)
+    .DEPTH (2)
   ) u_core_reset (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -372,7 +372,7 @@ module salu (
   // ------------------------------------------------------------------------
   salu_collect u_collect (
     .clk             (clk),
-    .stage_rst_n     (core_stage_rst_n),
+    .stage_rst_n     (core_stage_rst_n[1]),
     .sample_valid    (sample_valid),
     .sample_thread   (sample_thread),
     .sample_accepted (sample_accepted),

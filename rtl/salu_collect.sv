@@ -4,7 +4,7 @@
 
 module salu_collect (
   input  logic             clk,
-  input  logic [7:1]       stage_rst_n,
+  input  logic             stage_rst_n,
   input  logic             sample_valid,
   input  logic             sample_thread,
   input  logic             sample_accepted,
@@ -24,10 +24,12 @@ module salu_collect (
   // ------------------------------------------------------------------------
   // Request delay, edges 1 to 6
   // ------------------------------------------------------------------------
+  // The first reset tap clears every request in the delay, so a request
+  // returns only if rst_n is high at the six edges after it is sampled.
   always_ff @(posedge clk) begin
-    valid_delay[1] <= sample_valid & stage_rst_n[1];
+    valid_delay[1] <= sample_valid & stage_rst_n;
     for (int k = 2; k <= 6; k++)
-      valid_delay[k] <= valid_delay[k-1] & stage_rst_n[k];
+      valid_delay[k] <= valid_delay[k-1] & stage_rst_n;
   end
 
   always_ff @(posedge clk) begin
@@ -39,10 +41,10 @@ module salu_collect (
   // Output registers, edge 7
   // ------------------------------------------------------------------------
   // A rejected request still returns, with zero results and flags.
-  assign result_keep = valid_delay[6] & accepted_delay[6];
+  assign result_keep = stage_rst_n & valid_delay[6] & accepted_delay[6];
 
   always_ff @(posedge clk) begin
-    if (!stage_rst_n[7])
+    if (!stage_rst_n)
       out_valid <= 1'b0;
     else
       out_valid <= valid_delay[6];

@@ -33,9 +33,10 @@ module salu_row #(
   // ------------------------------------------------------------------------
   // Reset
   // ------------------------------------------------------------------------
-  // The port reset clears the stage 2 valid bit, and the later valid bits
-  // are flushed behind it. The registered copy resets the state that stage 3
-  // reads, one cycle later, which is when the first request reaches it.
+  // The port reset clears the valid bits of stages 2 to 6 of both lanes at
+  // every edge at which it is low. The registered copy resets the state that
+  // stage 3 reads, one cycle later, which is when the first request reaches
+  // it.
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -67,7 +68,6 @@ module salu_row #(
   logic [4:0]  profile_index;
   logic [63:0] profile_s3;
   logic        slot_thread;
-  logic        realign;
   logic        packet_execute;
   logic        packet_bank_high;
 
@@ -180,7 +180,6 @@ module salu_row #(
     .control_operand  (control_operand),
     .profile_index    (profile_index),
     .slot_thread      (slot_thread),
-    .realign          (realign),
     .packet_execute   (packet_execute),
     .packet_bank_high (packet_bank_high),
     .valid_s3         (packet_valid_s3),
@@ -214,6 +213,7 @@ module salu_row #(
   // ------------------------------------------------------------------------
   salu_row_maintenance u_maintenance (
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset_n          (reset_n),
     .control_meter    (control_meter),
     .control_age      (control_age),
@@ -221,7 +221,6 @@ module salu_row #(
     .read_request     (bank_read),
     .read_address     (bank_address),
     .slot_thread      (slot_thread),
-    .realign          (realign),
     .packet_execute   (packet_execute),
     .packet_bank_high (packet_bank_high),
     .read_word        (maintenance_read_word),
@@ -275,6 +274,7 @@ module salu_row #(
   // ------------------------------------------------------------------------
   salu_row_alu u_alu (
     .clk                 (clk),
+    .rst_n               (rst_n),
     .valid_s3            (packet_valid_s3),
     .opcode_s3           (packet_opcode_s3),
     .meter_s3            (packet_meter_s3),

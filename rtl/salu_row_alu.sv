@@ -6,6 +6,7 @@ module salu_row_alu
   import salu_pkg::OP_READ, salu_pkg::OP_ADD, salu_pkg::OP_CMADD, salu_pkg::OP_METER, salu_pkg::OP_WRITE, salu_pkg::OP_MAX;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        valid_s3,
   input  logic [2:0]  opcode_s3,
   input  logic        meter_s3,
@@ -39,6 +40,8 @@ module salu_row_alu
   // ------------------------------------------------------------------------
   // Stage 4
   // ------------------------------------------------------------------------
+  // rst_n is the slice's port reset: it clears the valid bits of stages 4 to
+  // 6 at every edge at which it is low.
   logic        valid_s4;
   logic [2:0]  opcode_s4;
   logic        meter_s4;
@@ -49,7 +52,7 @@ module salu_row_alu
   logic [31:0] threshold_s4;
 
   always_ff @(posedge clk) begin
-    valid_s4     <= valid_s3;
+    valid_s4     <= rst_n & valid_s3;
     opcode_s4    <= opcode_s3;
     meter_s4     <= meter_s3;
     half_s4      <= half_s3;
@@ -96,7 +99,7 @@ module salu_row_alu
   logic [31:0] peak_limit_s5;
 
   always_ff @(posedge clk) begin
-    valid_s5            <= valid_s4;
+    valid_s5            <= rst_n & valid_s4;
     opcode_s5           <= opcode_s4;
     meter_s5            <= meter_s4;
     half_s5             <= half_s4;
@@ -225,7 +228,7 @@ module salu_row_alu
     cmadd_low_s6  <= cmadd_low_s5;
     cmadd_high_s6 <= cmadd_high_s5;
     threshold_s6  <= threshold_s5;
-    write_s6      <= valid_s5 & (opcode_s5 != OP_READ) ? 4'(1 << bank_s5) : 4'd0;
+    write_s6      <= rst_n & valid_s5 & (opcode_s5 != OP_READ) ? 4'(1 << bank_s5) : 4'd0;
     word_s6       <= word_s5;
   end
 

@@ -32,17 +32,20 @@ module salu_row_banks (
   // ------------------------------------------------------------------------
   // A bank is read from the stage 3 registers of one lane and written in the
   // cycle after edge 6 of one lane. The two never meet on one bank, because
-  // reads and writes of a bank fall on edges of opposite parity.
+  // reads and writes of a bank fall on edges of opposite parity; after a
+  // realignment the maintenance lane cancels or holds back the operations
+  // whose writes would meet a read (salu_row_maintenance.sv).
   logic [3:0]  packet_read;
   logic [3:0]  maintenance_read;
   logic [63:0] read_data [4];
 
   // Reset seen
-  // The assertion below waits for a reset of four cycles, which clears the
-  // valid bits of stages 3 to 6. At the top, reset_n comes from a reset
-  // pipeline that starts from a random state, and a single low cycle there
-  // leaves later stages uncleared. These registers have no load, so
-  // synthesis removes them.
+  // The assertion below waits for the first reset of four cycles, because
+  // the registers of the reset pipeline at the top start from a random
+  // state at power-up. Once that reset has been seen, the assertion holds at
+  // every edge, in and after every later reset of any length: the port
+  // reset clears the valid bits of stages 2 to 6 of both lanes. These
+  // registers have no load, so synthesis removes them.
   logic [2:0] reset_cycles = 3'd0;
   logic       reset_seen   = 1'b0;
 
@@ -78,7 +81,7 @@ module salu_row_banks (
 
     // A slot phase collision would merge the two addresses and lose the
     // update.
-    read_write_apart : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    read_write_apart : assert property (@(posedge clk) disable iff (!reset_seen)
       !((packet_read[b] | maintenance_read[b]) & write));
   end
 

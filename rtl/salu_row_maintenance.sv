@@ -4,6 +4,7 @@
 
 module salu_row_maintenance (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset_n,
   input  logic [1:0]  control_meter,
   input  logic        control_age,
@@ -11,7 +12,6 @@ module salu_row_maintenance (
   input  logic        read_request,
   input  logic [9:0]  read_address,
   input  logic        slot_thread,
-  input  logic        realign,
   input  logic        packet_execute,
   input  logic        packet_bank_high,
   input  logic [63:0] read_word,
@@ -69,12 +69,43 @@ module salu_row_maintenance (
   logic [5:0]  read_wait;
 
   // ------------------------------------------------------------------------
+  // Bank conflicts after a realignment
+  // ------------------------------------------------------------------------
+  // With the slots alternating, the operations in stages 3 and 5 belong to
+  // the other thread and use the other thread's banks. After a request
+  // realigns the slots, either may belong to this slot's thread: the one in
+  // stage 5 writes its bank at the edge at which this slot reads, and the
+  // one in stage 3 writes it after this slot has read it. A packet of this
+  // slot on such a bank cancels every operation on that bank in stages 3
+  // to 5 that writes, reads or has forwarded a word (a read in stage 5 has
+  // its word and completes), and the issue pointers roll back below. No
+  // maintenance operation is issued on such a bank in this slot. So at most
+  // the operations of one bank are cancelled for each realignment, and
+  // maintenance goes on in the idle slots however often requests realign.
+  logic [3:0]  packet_bank;
+  logic [3:0]  write_s3_bank;
+  logic [3:0]  write_s5_bank;
+  logic [3:0]  cancel;
+  logic        cancel_s3;
+  logic        cancel_s4;
+  logic        cancel_s5;
+
+  assign packet_bank   = packet_execute ? 4'(1 << {slot_thread, packet_bank_high}) : 4'd0;
+  assign write_s3_bank = valid_s3 & (kind_s3 != KIND_READ) ? 4'(1 << bank_s3) : 4'd0;
+  assign write_s5_bank = valid_s5 & (kind_s5 != KIND_READ) ? 4'(1 << bank_s5) : 4'd0;
+  assign cancel        = packet_bank & (write_s3_bank | write_s5_bank);
+  assign cancel_s3     = valid_s3 & cancel[bank_s3];
+  assign cancel_s4     = valid_s4 & cancel[bank_s4];
+  assign cancel_s5     = |(cancel & write_s5_bank);
+
+  // ------------------------------------------------------------------------
   // Choice
   // ------------------------------------------------------------------------
   // The slot's thread owns banks 2t and 2t + 1, and the packet uses at most
-  // one of them. No operation is issued in a realigning slot. Ageing takes
-  // the two banks in turn when both are idle, because serving the lower one
-  // first would stop the pass of the upper one whenever traffic is light.
+  // one of them; a bank that an operation in stage 3 or 5 writes is not
+  // idle either. Ageing takes the two banks in turn when both are idle,
+  // because serving the lower one first would stop the pass of the upper one
+  // whenever traffic is light.
   logic [1:0]  low_bank;
   logic [1:0]  high_bank;
   logic        low_idle;
@@ -91,8 +122,8 @@ module salu_row_maintenance (
 
   assign low_bank   = {slot_thread, 1'b0};
   assign high_bank  = {slot_thread, 1'b1};
-  assign low_idle   = !(packet_execute & !packet_bank_high);
-  assign high_idle  = !(packet_execute & packet_bank_high);
+  assign low_idle   = !(packet_bank[low_bank] | write_s3_bank[low_bank] | write_s5_bank[low_bank]);
+  assign high_idle  = !(packet_bank[high_bank] | write_s3_bank[high_bank] | write_s5_bank[high_bank]);
   assign read_ready = read_waiting & (read_wait != READ_PATIENCE) & (read_address[9] == slot_thread)
                     & (read_address[8] ? high_idle : low_idle);
   assign sweep_low  = sweep_busy & !sweep_pointer[low_bank][8] & low_idle;
@@ -101,7 +132,7 @@ module salu_row_maintenance (
   assign age_high   = high_idle & (age_turn[slot_thread] | !low_idle);
 
   always_comb begin
-    issue      = !realign;
+    issue      = 1'b1;
     issue_kind = KIND_AGE;
     issue_bank = low_bank;
     issue_word = age_pointer[low_bank];
@@ -134,20 +165,21 @@ module salu_row_maintenance (
   // ------------------------------------------------------------------------
   // Lane pipeline
   // ------------------------------------------------------------------------
-  // A realignment cancels every operation in stages 3 to 5. Its issue
-  // pointer is rolled back below, so the operation is issued again.
+  // A cancelled operation's issue pointer is rolled back below, so the
+  // operation is issued again. The port reset clears the valid bits of
+  // stages 3 to 6 at every edge at which it is low.
   always_ff @(posedge clk) begin
-    valid_s3 <= reset_n & issue;
+    valid_s3 <= rst_n & reset_n & issue;
     kind_s3  <= issue_kind;
     meter_s3 <= control_meter[slot_thread];
     bank_s3  <= issue_bank;
     word_s3  <= issue_word;
-    valid_s4 <= valid_s3 & !realign;
+    valid_s4 <= rst_n & valid_s3 & !cancel_s3;
     kind_s4  <= kind_s3;
     meter_s4 <= meter_s3;
     bank_s4  <= bank_s3;
     word_s4  <= word_s3;
-    valid_s5 <= valid_s4 & !realign;
+    valid_s5 <= rst_n & valid_s4 & !cancel_s4;
     kind_s5  <= kind_s4;
     meter_s5 <= meter_s4;
     bank_s5  <= bank_s4;
@@ -156,7 +188,7 @@ module salu_row_maintenance (
   end
 
   // A sweep start leaves the clears of the old pass in flight. They are
-  // marked so that a realignment never rolls the new pass back to them.
+  // marked so that a cancellation never rolls the new pass back to them.
   always_ff @(posedge clk) begin
     pass_s3 <= !sweep_start;
     pass_s4 <= pass_s3 & !sweep_start;
@@ -215,7 +247,7 @@ module salu_row_maintenance (
       if (sweep_start) begin
         sweep_pointer[b] <= '0;
       end
-      else if (realign & sweep_rollback[b]) begin
+      else if (cancel[b] & sweep_rollback[b]) begin
         sweep_pointer[b] <= {1'b0, sweep_rollback_word[b]};
       end
       else if (issue & (issue_kind == KIND_SWEEP) & (issue_bank == 2'(b))) begin
@@ -247,7 +279,7 @@ module salu_row_maintenance (
       if (!reset_n) begin
         age_pointer[b] <= '0;
       end
-      else if (realign & age_rollback[b]) begin
+      else if (cancel[b] & age_rollback[b]) begin
         age_pointer[b] <= age_rollback_word[b];
       end
       else if (issue & (issue_kind == KIND_AGE) & (issue_bank == 2'(b))) begin
@@ -270,18 +302,17 @@ module salu_row_maintenance (
   // ------------------------------------------------------------------------
   // A read that is still waiting when its count saturates fails. Issue stops
   // one count earlier, so a read issued late is answered within the limit
-  // even if a realignment cancels it.
+  // even if it is cancelled.
   logic read_issue;
-  logic read_in_flight;
+  logic read_cancelled;
   logic read_complete;
   logic read_timeout;
 
   assign read_issue     = issue & (issue_kind == KIND_READ);
 
-  assign read_in_flight = (valid_s3 & (kind_s3 == KIND_READ))
-                        | (valid_s4 & (kind_s4 == KIND_READ))
-                        | (valid_s5 & (kind_s5 == KIND_READ));
-  assign read_complete  = read_open & valid_s5 & (kind_s5 == KIND_READ) & !realign;
+  assign read_cancelled = (cancel_s3 & (kind_s3 == KIND_READ))
+                        | (cancel_s4 & (kind_s4 == KIND_READ));
+  assign read_complete  = read_open & valid_s5 & (kind_s5 == KIND_READ);
   assign read_timeout   = read_open & read_waiting & (read_wait == READ_PATIENCE);
 
   always_ff @(posedge clk) begin
@@ -295,7 +326,7 @@ module salu_row_maintenance (
     end
     else begin
       read_open    <= read_open & !read_complete & !read_timeout;
-      read_waiting <= (read_waiting & !read_issue & !read_timeout) | (realign & read_in_flight);
+      read_waiting <= (read_waiting & !read_issue & !read_timeout) | read_cancelled;
     end
   end
 
@@ -336,7 +367,7 @@ module salu_row_maintenance (
       KIND_AGE   : update_s6 <= {aged_y, aged_x};
       default    : update_s6 <= state_s5;
     endcase
-    write_s6 <= valid_s5 & !realign & (kind_s5 != KIND_READ) ? 4'(1 << bank_s5) : 4'd0;
+    write_s6 <= rst_n & valid_s5 & !cancel_s5 & (kind_s5 != KIND_READ) ? 4'(1 << bank_s5) : 4'd0;
     word_s6  <= word_s5;
   end
 

@@ -21,7 +21,6 @@ module salu_row_request
   input  logic [1:0]   control_operand,
   output logic [4:0]   profile_index,
   output logic         slot_thread,
-  output logic         realign,
   output logic         packet_execute,
   output logic         packet_bank_high,
   output logic         valid_s3,
@@ -94,7 +93,6 @@ module salu_row_request
   logic owner;
 
   assign slot_thread = valid_s2 ? thread_s2 : !owner;
-  assign realign     = valid_s2 & (thread_s2 == owner);
 
   always_ff @(posedge clk) begin
     owner <= !reset_n | slot_thread;
@@ -104,9 +102,11 @@ module salu_row_request
   // Stage 3 registers
   // ------------------------------------------------------------------------
   // The timestamp loads in every slot, valid or not, because a maintenance
-  // operation in an idle slot takes the time of its own slot.
+  // operation in an idle slot takes the time of its own slot. The port reset
+  // clears the valid bits of stages 3 to 6 as well as that of stage 2, so a
+  // reset of one edge stops every request in the slice.
   always_ff @(posedge clk) begin
-    valid_s3     <= packet_execute;
+    valid_s3     <= rst_n & packet_execute;
     opcode_s3    <= opcode;
     meter_s3     <= meter;
     half_s3      <= !meter & index_s2[0];
