@@ -52,7 +52,7 @@ module salu_collect (
 
   // The thread holds until the next result, through a reset as well.
   always_ff @(posedge clk) begin
-    if (valid_delay[6])
+    if (stage_rst_n & valid_delay[6])
       out_thread <= thread_delay[6];
   end
 
