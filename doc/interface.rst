@@ -14,7 +14,9 @@ between the ingress thread (0) and the egress thread (1), and returns eight
 32-bit results with eight 2-bit flags exactly eight cycles later. It also passes
 the 512-bit packet-body bus through two register stages, and it holds a stop on
 the 16-bit register ring. Every port is sampled or driven on the rising edge of
-its clock. Transfers carry a valid bit and have no backpressure.
+its clock. Transfers carry a valid bit and have no backpressure. Every other
+input of a transfer is ignored while its valid bit is low, except
+``in_timestamp``, which is used in every cycle.
 
 In this document edge 0 is the rising edge of ``clk`` at which a request is
 sampled at the ports, and edge n is the n-th edge after it.
@@ -192,14 +194,14 @@ The top sends no new access to a row before it has answered the last one.
 
 The ring carries 16-bit addresses. Bits 15 to 12 select the target as listed in
 the following table, and the rest is the target's own address. Every register is
-64 bits wide.
+64 bits wide. Unused bits read as zero and ignore writes.
 
 ==========  =============================================================
 Bits 15:12  Target
 ==========  =============================================================
 0 to 7      Row 0 to 7, row address in bits 11 to 0
 8           Top registers
-15          Every row (writes only), row address in bits 11 to 0
+15          Every row, row address in bits 11 to 0 (writes only, a read fails)
 others      None: the access fails
 ==========  =============================================================
 
@@ -222,24 +224,24 @@ Address  Name            Access  Reset                Contents
 
 The field f of ``INDEX_SEL`` selects bits 10f+9 to 10f of the CRC for f from 0
 to 2, and bits 31 to 22 for f = 3. The reset value gives row r CRC r mod 4 and
-field 0. Unused bits read as zero and ignore writes.
+field 0.
 
 4.3 Row registers
 -----------------
 
 The row registers are listed in the following table.
 
-=============  ==============  ======  ======  ===================================================
-Row address    Name            Access  Reset   Contents
-=============  ==============  ======  ======  ===================================================
-0x000 + e      ``PROFILE[e]``  RW      0       Profile entry e, for e below ``PROFILES``
-0x040          ``CONTROL``     RW      0       Mode, operand, ageing and sweep command
-0x041          ``STATE``       RO      0       Sweep state
-0x400 + a      bank word       RO      \-      Bank a[9:8], word a[7:0] (read by a maintenance operation)
-=============  ==============  ======  ======  ===================================================
+=========================  ==============  ======  ======  ===================================================
+Row address                Name            Access  Reset   Contents
+=========================  ==============  ======  ======  ===================================================
+0x000 + e, e from 0 to 63  ``PROFILE[e]``  RW      0       Profile entry e
+0x040                      ``CONTROL``     RW      0       Mode, operand, ageing and sweep command
+0x041                      ``STATE``       RO      0       Sweep state
+0x400 + a                  bank word       RO      \-      Bank a[9:8], word a[7:0] (read by a maintenance operation)
+=========================  ==============  ======  ======  ===================================================
 
-An entry at or above ``PROFILES`` reads as zero and ignores writes, but is
-answered without error. The fields of a profile entry are listed in the
+``PROFILES`` is 16. An entry at or above ``PROFILES`` reads as zero and ignores
+writes, but is answered without error. The fields of a profile entry are listed in the
 following table.
 
 =======  =============  =============================================================
@@ -281,8 +283,9 @@ Bits    Field            Use
 5.1 Format
 ----------
 
-A frame has six beats. The first has ``ring_in_sof`` high. Its fields are listed
-in the following table.
+A frame has six beats. The first has ``ring_in_sof`` high. Cycles with
+``ring_in_valid`` low may fall between the beats of a frame. The fields of a
+frame are listed in the following table.
 
 ====  ==============  ===========================================================
 Beat  Bits            Contents
@@ -314,22 +317,24 @@ A stop that receives a request frame with a hop count above zero passes it with
 the hop count decreased by one. A stop that receives a request frame with a hop
 count of zero is addressed. It replaces the frame in flight by a response: the
 command with bit 3 set, the hop count and address unchanged, the status of
-section 5.2, and in the data beats the read data of the last access (zero after
-a write or a failed access).
+section 5.2, and in the data beats the read data of the last access when
+``done`` is set, and zero otherwise.
 
 5.2 Status
 ----------
 
 The status bits of a response are listed in the following table.
 
-====  ==============  ==================================================================
+====  ==============  ==========================================================================
 Bit   Name            Meaning
-====  ==============  ==================================================================
+====  ==============  ==========================================================================
 0     ``accepted``    The command of this frame was started
-1     ``done``        The last access has completed, and for a read the data is valid
+1     ``done``        The last access has completed without failing, and for a read the data
+                      is valid
 2     ``failed``      The last access has failed, and the data is zero
-3     ``core_reset``  The core has been in reset since the last response
-====  ==============  ==================================================================
+3     ``core_reset``  The core has been in reset since the last response, or since the ring
+                      reset if none has been sent since
+====  ==============  ==========================================================================
 
 ``done`` and ``failed`` describe the access that was started before this frame.
 Both are low while that access is still in progress, and both are low when no
@@ -339,16 +344,18 @@ outcome of an access is reported in every response until the next access is
 started.
 
 An access fails when the core is in reset at its start or during it, when its
-target does not exist, when it writes the bank space, or when its bank read
-cannot be issued within 64 core cycles.
+target does not exist or does not hold its address, when it writes the bank
+space, or when its bank read cannot be issued within 64 core cycles.
 
 5.3 Discard after reset
 -----------------------
 
-After either reset the stop discards beats, and drives ``ring_out_valid`` low,
+After a ring reset the stop discards beats, and drives ``ring_out_valid`` low,
 until it receives a beat with ``ring_in_sof`` high. A beat with ``ring_in_sof``
 high always starts a new frame. A frame cut short by a new start of frame is
-passed as it was received, and is not taken as an access.
+not taken as an access. Its beats that have already left the stop are changed
+as for a whole frame, so a response of fewer than six beats carries no outcome
+and is ignored by the master.
 
 6 Ordering and conflicts
 ========================
@@ -445,7 +452,9 @@ completed it. While the ring stop is in reset ``ring_out_valid`` is low.
 A core reset alone fails the access in progress and every access started while
 it lasts, and sets ``core_reset`` in the next response. A ring access is
 accepted once the end of the core reset has been seen in the ring domain, at
-most three ``ring_clk`` cycles after it ends. A frame addressed to the stop before that fails with
-``core_reset`` set. A ring reset alone leaves the core domain and its traffic
-unchanged, and a frame whose first beat is sampled at the first edge with
-``ring_rst_n`` high is taken as an access.
+most three ``ring_clk`` cycles after it ends. A ``WRITE`` or ``READ`` addressed
+to the stop before that is not accepted, and its response has ``core_reset``
+set. A write that a core reset fails may still have landed after the reset. A
+ring reset alone leaves the core domain and its traffic unchanged, and a frame
+whose first beat is sampled at the first edge with ``ring_rst_n`` high is taken
+as an access.
