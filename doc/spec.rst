@@ -141,12 +141,12 @@ because hashed indices spread over every word of a thread and cannot keep the
 two apart. Banks 0 and 1 belong to thread 0, banks 2 and 3 to thread 1. The
 addressing of the 10-bit index is given in the following table.
 
-=======  ============  ==============  =============  ==================================
-Mode     Bank          Word            Half           State (x, y)
-=======  ============  ==============  =============  ==================================
-counter  2t + i[9]     i[8:1]          i[0]           x is the addressed half, y the other
-meter    2t + i[8]     i[7:0]          \-             x is bits 31:0, y is bits 63:32
-=======  ============  ==============  =============  ==================================
+=======  ============  ==============  ====================================  ==================================
+Mode     Bank          Word            Half                                  State (x, y)
+=======  ============  ==============  ====================================  ==================================
+counter  2t + i[9]     i[8:1]          i[0] (0: bits 31:0, 1: bits 63:32)    x is the addressed half, y the other
+meter    2t + i[8]     i[7:0]          \-                                    x is bits 31:0, y is bits 63:32
+=======  ============  ==============  ====================================  ==================================
 
 A row therefore holds 2,048 counters of 32 bits, or 1,024 meters, each stored as
 a committed arrival time x and a peak arrival time y. In meter mode index bit 9
@@ -324,10 +324,9 @@ Priority  Operation       Write
 
 Here ts is ``in_timestamp`` sampled at edge 0 of the operation's slot (the slot
 of the packet beside it), which the match unit drives in every cycle, valid or
-not. A bank read and a sweep clear serve the
-lower-numbered of the eligible banks first. Ageing takes the thread's two banks
-in turn when both are idle, because serving the lower one first would stop the
-pass of the upper one whenever traffic is light.
+not. A sweep clear writes the value of the mode that ``CONTROL`` holds when the
+clear is issued, so a ``CONTROL`` write that starts a pass and changes a mode
+clears in the new mode.
 
 4.2 Sweep
 ---------
@@ -335,9 +334,12 @@ pass of the upper one whenever traffic is light.
 A write of ``CONTROL.sweep`` clears ``STATE.done``, sets ``STATE.busy`` and
 starts a pass over words 0 to 255 of each of the four banks. A start while busy
 restarts the pass. The pass ends when every word has been cleared, which sets
-``STATE.done`` and clears ``STATE.busy``. With hashed traffic a bank is idle in
-about half of its slots, so the pass takes about 1,024 cycles. Traffic that uses
-one bank in every slot stops the pass on that bank until a slot frees. A per-word
+``STATE.done`` and clears ``STATE.busy``. Without traffic the pass takes
+@@PASS_CYCLES@@ cycles from the row's answer to the ``CONTROL`` write to
+``STATE.done``. Under traffic each slot of a thread that no bank read takes
+clears one word, on the lower of the thread's idle banks whose pass is not yet
+done. Traffic that uses one bank in every slot stops the pass on that bank until
+a slot frees. A per-word
 clear flag would bound the clear time, but at 1,024 scan flops per slice it would
 add about 15% to the slice's cell area, so it is not provided.
 
@@ -346,10 +348,15 @@ add about 15% to the slice's cell area, so it is not provided.
 
 With ``CONTROL.age`` set, each meter bank is visited word by word in a continuous
 pass. A time lies behind ts by more than 2^29 when d is 2^28 to 2^32 - 2^29 - 1.
-The timestamp advances in every cycle, with traffic or without, so a word then
-never lies more than 2^29 plus the time of one pass behind the timestamp. A
-pass takes about 1,024 cycles, far below the 2^32 - 2^28 units of section 2.4
-as long as the timestamp advances by at most 2^20 units in a cycle.
+Each slot of a thread that no bank read or sweep clear takes carries one ageing
+step on an idle meter bank of the thread. The steps take the thread's two banks
+in turn when both are idle, because serving the lower one first would stop the
+pass of the upper one whenever traffic is light. Without traffic each bank is
+thus stepped once in four cycles, and a pass over its 256 words takes 1,024
+cycles. The timestamp advances in every cycle, with traffic or without, so a
+word never lies more than 2^29 plus the time of one pass behind the timestamp.
+Without traffic that is far below the 2^32 - 2^28 units of section 2.4 as long
+as the timestamp advances by at most 2^20 units in a cycle.
 
 Traffic that uses one bank in every slot of its thread stops the pass on that
 bank. A word of that bank that nothing touches for 2^32 - 2^28 units (4.03 s at
