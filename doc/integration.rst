@@ -129,7 +129,9 @@ Pin             Place                 Reaches
 insertion delay inside the stage is balanced between the top's registers and
 the slices' registers, within 30 ps at the port registers (*Specification*,
 section 8.6), so the port budgets count from the mean arrival at the
-registers. ``ring_clk`` is asynchronous to ``clk``.
+registers. ``ring_clk`` is asynchronous to ``clk``. Either clock may be stopped
+while the other runs and no ring access is in progress. After ``ring_clk``
+starts, the stop is reset with ``ring_rst_n``.
 
 The mean clock arrival at the registers, measured from the clock pin, is
 given in the following table for the A0 views that are handed off (the
@@ -268,11 +270,24 @@ that of each revision handed off is to be filled from its own sign-off run.
 
 The stage is one stop. The ring master addresses it with a hop count equal to
 the number of stops before it. Every access is posted, so a master must send a
-second frame (``POLL`` or a new command) to see the outcome of the first. A
-register access completes a few ring cycles after its frame has passed, once
-the request and the acknowledge have crossed both ways. A read of a bank word
-completes within 70 core cycles, or fails if the bank is busy with packets in
-every slot for 64 cycles.
+second frame (``POLL`` or a new command) to see the outcome of the first. The
+earliest first beat of a frame that is sure to show the outcome is given in the
+following table, in ring cycles after the last beat of the access's frame, with
+``clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz.
+
+===================================  ===========
+Access                               Ring cycles
+===================================  ===========
+Top register                         5
+Row register                         6
+Bank word, bank idle                 7
+Bank word, any traffic               20
+===================================  ===========
+
+The row answers a read of a bank word within 70 core cycles, against 2 for a
+register, and fails it if the bank is busy with packets in every slot for 64
+cycles. The bound of 20 is the row register's 6 ring cycles plus the further
+68 ns rounded up to whole ring cycles.
 
 10 Revision B0
 ==============
