@@ -210,10 +210,12 @@ a valid beat, so ``pt_out_data`` holds the last valid beat while
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own
 clocks, and are registered at the ports, so they can be driven from the pipe's
-reset registers like data, with the budgets of section 4. Each passes a
-register pipeline in the top that follows the requests, so that each stage
-leaves reset in the cycle in which the first request reaches it. A core reset
-alone and a ring reset alone are both safe. Their outcomes are given in the
+reset registers like data, with the budgets of section 4. A core reset of one
+edge is enough, and it clears the traffic in flight. A request sampled in the
+six cycles before the first edge with ``rst_n`` low returns no result, and one
+sampled five or six cycles before that edge still makes its bank update, so the
+next stage must not wait for the results of those requests. A core reset alone
+and a ring reset alone are both safe. Their outcomes are given in the
 *Interface Description*, section 7.
 
 7 Scan chains and modes

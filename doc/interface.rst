@@ -41,14 +41,16 @@ Port                Dir    Bits  Function
 ``in_timestamp``    in     32    Current time in timestamp units, driven in every cycle
 ``in_length``       in     16    Frame length in bytes
 ``in_instr``        in     64    Instruction of row r in bits 8r+7 to 8r
-``out_valid``       out    1     Result valid, high exactly once for every valid request
+``out_valid``       out    1     Result valid
 ``out_thread``      out    1     Thread of the request that the result answers
 ``out_result``      out    256   Result of row r in bits 32r+31 to 32r
 ``out_flag``        out    16    Flags of row r in bits 2r+1 to 2r
 ==================  =====  ====  ============================================================
 
-``in_timestamp`` advances modulo 2^32 and must never step back, because ageing and the sweep take it in
-idle cycles too. A request sampled at edge 0 gives ``out_valid`` high after edge 7, so the next
+``in_timestamp`` advances modulo 2^32 and must never step back, because ageing
+and the sweep take it in idle cycles too. Every valid request gives
+``out_valid`` high exactly once, unless a core reset clears it (section 7.1). A
+request sampled at edge 0 gives ``out_valid`` high after edge 7, so the next
 stage samples the result at edge 8. The outputs hold their value until the next
 result. ``out_result`` and ``out_flag`` are zero in a cycle with ``out_valid``
 low.
@@ -422,9 +424,15 @@ So a request with the thread of an accepted request one or three cycles earlier
 is never accepted, because it would share a bank port or miss the bypass. The
 first request after a reset is accepted whatever its thread.
 
-An accepted request that changes the slot parity cancels every maintenance
-operation that has not yet written its bank, and each cancelled operation is
-issued again.
+After an accepted request has changed the slot parity, a maintenance operation
+issued in one of the three slots before it can meet the packet of that request's
+slot, or of one of the two slots after it, on a bank. Such a packet cancels only
+the operations issued in those three slots on the bank that it reads (a bank
+read that already has its word completes), and each cancelled operation is
+issued again. No maintenance operation is issued in a slot on a bank that one of
+those operations writes. So maintenance goes on in every slot in which one of
+the slot thread's banks is idle, however often requests realign, and only the
+traffic of section 6.5 stops it.
 
 7 Resets
 ========
@@ -432,12 +440,32 @@ issued again.
 7.1 Core reset
 --------------
 
-``rst_n`` low at an edge resets the core domain. The reset is delayed in the top
-by a pipeline that follows the request, so that a request sampled at the first
-edge with ``rst_n`` high is accepted and completes normally. A core reset clears
-every valid bit, every register of section 4, the sweep and any pending bank
-read. It leaves the bank contents. While the core is in reset it accepts no
-request or beat, and ``out_valid`` and ``pt_out_valid`` are low.
+``rst_n`` low at an edge resets the core domain, and a reset of one edge is
+enough. A core reset clears every register of section 4, the sweep, the ageing
+pass and any pending bank read, and it leaves the bank contents. While the core
+is in reset it accepts no request or beat.
+
+The reset clears the requests in flight as given in the following table, for a
+request sampled at edge S. A request whose update was made is seen by the
+requests after the reset as given in section 6.1.
+
+=======================================  ===========  ============
+First edge after S with ``rst_n`` low    Bank update  Result
+=======================================  ===========  ============
+S+1 to S+4                               Not made     Not returned
+S+5 or S+6                               Made         Not returned
+S+7 or later                             Made         Returned
+=======================================  ===========  ============
+
+With R the first edge with ``rst_n`` low, the value driven after edge R still
+carries the result of the request sampled at edge R-7. ``out_valid`` and
+``pt_out_valid`` are low in every value driven after edge R+1 and later, up to
+the first result of a request, or the first beat, sampled after the reset.
+``out_thread`` can change once with ``out_valid`` low, in the value driven after
+edge R+1. Every maintenance operation issued before the reset has written its
+bank, or has been cleared, before any request sampled after the reset reads a
+bank. A request sampled at the first edge with ``rst_n`` high is accepted
+whatever its thread and completes normally.
 
 7.2 Ring reset
 --------------
