@@ -68,23 +68,41 @@ The RTL of both levels is frozen at commit ``f5a215e``, whose RTL the first
 routed runs of both levels were built from. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and is listed here with that
 reason and its commit. The changes since the freeze are listed in the
-following table. Both touch only an assertion and registers that have no
-load, which synthesis removes, but they shift Yosys's internal numbering, so
-ABC maps the slice to a slightly different netlist (19,115 and 19,134 cells
-against 18,919).
+following table. The first two touch only an assertion and registers that
+have no load, which synthesis removes, but they shift Yosys's internal
+numbering, so ABC maps the slice to a slightly different netlist (19,115 and
+19,134 cells against 18,919). The third changes the function of the core reset
+and of the maintenance lane, and every layout recorded so far was built before
+it.
 
-=========  =========================================================================
-Commit     Change and reason
-=========  =========================================================================
-c413e05    ``read_write_apart`` (bank read and write apart) waits for the slice's
-           first low ``reset_n``. Every gate-level run of the top stopped at the
-           first edge on it: from a random start the top's reset pipeline holds
-           the slices' ``reset_n`` high, and the valid bits were random.
-d0f0253    It waits for four consecutive low cycles instead. The valid bits of
-           stages 4 to 6 follow stage 3 without a reset of their own, so a single
-           random low cycle at the start cleared only stage 3, and the runs from
-           one of the three random starts still stopped on it.
-=========  =========================================================================
+==============  =========================================================================
+Commit          Change and reason
+==============  =========================================================================
+c413e05         ``read_write_apart`` (bank read and write apart) waits for the slice's
+                first low ``reset_n``. Every gate-level run of the top stopped at the
+                first edge on it: from a random start the top's reset pipeline held
+                the slices' ``reset_n`` high, and the valid bits were random.
+d0f0253         It waits for four consecutive low cycles instead. At that commit the
+                valid bits of stages 4 to 6 followed stage 3 without a reset of their
+                own, so a single random low cycle at the start cleared only stage 3,
+                and the runs from one of the three random starts still stopped on it.
+@@RTL_COMMIT@@  The result collector clears its valid bits, ``out_valid`` and the result
+                on the first tap of the core reset pipeline, which keeps two taps instead
+                of seven, and each slice's port reset clears the valid bits of stages 3
+                to 6 of both lanes as well as stage 2. A core reset had reached each
+                stage only through a delay line that follows the data, so it never caught
+                an operation already ahead of it. A request's update was lost across a
+                reset of one or two edges, a sweep clear issued before a reset wrote a
+                bank in the cycle in which a request read it, and results were returned
+                while in reset. A packet now cancels only the maintenance operations on
+                the bank that it reads that could meet it after a realignment (*Interface
+                Description*, section 6.6). A realignment had cancelled every maintenance
+                operation in flight, so requests that each realign (one every four
+                cycles) stopped the sweep and failed bank reads. ``read_write_apart``
+                waits only for the first reset of four cycles (power-up from a random
+                start) and is then in force at every edge, in and after every later
+                reset.
+==============  =========================================================================
 
 2 Function
 ==========
@@ -297,10 +315,16 @@ accepted request. The accept rule and its outcome are given in the *Interface
 Description*, section 6.6. The slice keeps its own copy of the owner from
 ``req_valid`` and ``req_thread``, and it issues maintenance for the owner's banks.
 A request that is accepted against the alternation (after at least three idle
-cycles) realigns both copies, and the slice then cancels and issues again every
-maintenance operation that has not written its bank. Without this a maintenance
-write issued one or three cycles before could meet the request's read on the
-bank port.
+cycles) realigns both copies. A maintenance write issued one or three slots
+before a packet can then fall on the packet's bank, where it would meet the
+packet's read on the bank port or land between its read and its write. The
+slice therefore compares each packet's bank with the banks that the operations
+in stages 3 and 5 write. On a match it cancels the operations on that bank in
+stages 3 to 5, except a bank read in stage 5, which has its word, and issues
+them again. It issues no new operation on a bank that the operations in stages
+3 and 5 write. With the slots alternating those operations belong to the other
+thread, so neither rule takes effect. The outcome is given in the
+*Interface Description*, section 6.6.
 
 4 Maintenance
 =============
@@ -397,8 +421,14 @@ are given in section 8.
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks.
-Each passes a register pipeline in the top that follows the data, so that each
-stage leaves reset in the cycle in which the first request reaches it. What a
+``rst_n`` clears the input stage's valid bits and slot history directly. The
+top registers it once for the rest of its core logic (the request valid bit of
+edge 1, the result collector, the pass-through bus and the configuration agent)
+and twice for the slices. A slice's port reset clears the valid bits of stages
+2 to 6 of both lanes at every edge at which it is low, and its registered copy
+resets the state that stage 3 reads one cycle later, when the first request
+after the reset reaches stage 3. ``ring_rst_n`` clears the ring stop's input stage and
+synchronizers directly and the rest of the stop through one register. What a
 reset of each domain alone does is given in the *Interface Description*,
 section 7.
 
@@ -707,9 +737,11 @@ logic of ``access_armed``                      still high. A frame is accepted o
                                                period shorter than the ring period.
 =============================================  ==================================================
 
-Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1) are
-not equivalent and survive the bench. They differ from the design only by a
-stale ``cfg_rvalid`` pulse after a core reset that meets a bank read in
-flight. Seeing it would need a new register access to the same row whose
-answer window meets the pulse, about 50 to 65 cycles after the reset, and
-that depends on the crossing latency. No test is written for it.
+Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1)
+survived the bench on the RTL of commit ``d0f0253``. They differed from the
+design only by a stale ``cfg_rvalid`` pulse after a core reset that met a bank
+read in flight. The slice's port reset now clears the maintenance lane's valid
+bits one edge before its registered copy clears ``read_open`` and the pending
+read, so no bank read is in flight when ``read_open`` falls. These mutants are
+therefore expected to be equivalent, which the next mutation check is to
+confirm.
