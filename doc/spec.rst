@@ -363,9 +363,9 @@ restarts the pass. The pass ends when every word has been cleared, which sets
 ``STATE.done``. Under traffic each slot of a thread that no bank read takes
 clears one word, on the lower of the thread's idle banks whose pass is not yet
 done. Traffic that uses one bank in every slot stops the pass on that bank until
-a slot frees. A per-word
-clear flag would bound the clear time, but at 1,024 scan flops per slice it would
-add about 15% to the slice's cell area, so it is not provided.
+a slot frees. A per-word clear flag would bound the clear time, but at 1,024
+scan flops per slice it would add about 15% to the slice's cell area, so it is
+not provided.
 
 4.3 Ageing
 ----------
@@ -737,11 +737,11 @@ logic of ``access_armed``                      still high. A frame is accepted o
                                                period shorter than the ring period.
 =============================================  ==================================================
 
-Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1)
-survived the bench on the RTL of commit ``d0f0253``. They differed from the
-design only by a stale ``cfg_rvalid`` pulse after a core reset that met a bank
-read in flight. The slice's port reset now clears the maintenance lane's valid
-bits one edge before its registered copy clears ``read_open`` and the pending
-read, so no bank read is in flight when ``read_open`` falls. These mutants are
-therefore expected to be equivalent, which the next mutation check is to
-confirm.
+Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1) survived
+the bench on the RTL before the third change of section 1.2. They differed from
+the design only by a stale ``cfg_rvalid`` pulse after a core reset that met a
+bank read in flight. The slice's port reset now clears the maintenance lane's
+valid bits one edge before its registered copy clears ``read_open`` and the
+pending read, so no bank read is in flight when ``read_open`` falls. These
+mutants are therefore expected to be equivalent, which the next mutation check
+is to confirm.
