@@ -14,7 +14,9 @@ between the ingress thread (0) and the egress thread (1), and returns eight
 32-bit results with eight 2-bit flags exactly eight cycles later. It also passes
 the 512-bit packet-body bus through two register stages, and it holds a stop on
 the 16-bit register ring. Every port is sampled or driven on the rising edge of
-its clock. Transfers carry a valid bit and have no backpressure.
+its clock. Transfers carry a valid bit and have no backpressure. Every other
+input of a transfer is ignored while its valid bit is low, except
+``in_timestamp``, which is used in every cycle.
 
 In this document edge 0 is the rising edge of ``clk`` at which a request is
 sampled at the ports, and edge n is the n-th edge after it.
@@ -39,14 +41,16 @@ Port                Dir    Bits  Function
 ``in_timestamp``    in     32    Current time in timestamp units, driven in every cycle
 ``in_length``       in     16    Frame length in bytes
 ``in_instr``        in     64    Instruction of row r in bits 8r+7 to 8r
-``out_valid``       out    1     Result valid, high exactly once for every valid request
+``out_valid``       out    1     Result valid
 ``out_thread``      out    1     Thread of the request that the result answers
 ``out_result``      out    256   Result of row r in bits 32r+31 to 32r
 ``out_flag``        out    16    Flags of row r in bits 2r+1 to 2r
 ==================  =====  ====  ============================================================
 
-``in_timestamp`` advances modulo 2^32 and must never step back, because ageing and the sweep take it in
-idle cycles too. A request sampled at edge 0 gives ``out_valid`` high after edge 7, so the next
+``in_timestamp`` advances modulo 2^32 and must never step back, because ageing
+and the sweep take it in idle cycles too. Every valid request gives
+``out_valid`` high exactly once, unless a core reset clears it (section 7.1). A
+request sampled at edge 0 gives ``out_valid`` high after edge 7, so the next
 stage samples the result at edge 8. The outputs hold their value until the next
 result. ``out_result`` and ``out_flag`` are zero in a cycle with ``out_valid``
 low.
@@ -192,14 +196,14 @@ The top sends no new access to a row before it has answered the last one.
 
 The ring carries 16-bit addresses. Bits 15 to 12 select the target as listed in
 the following table, and the rest is the target's own address. Every register is
-64 bits wide.
+64 bits wide. Unused bits read as zero and ignore writes.
 
 ==========  =============================================================
 Bits 15:12  Target
 ==========  =============================================================
 0 to 7      Row 0 to 7, row address in bits 11 to 0
 8           Top registers
-15          Every row (writes only), row address in bits 11 to 0
+15          Every row, row address in bits 11 to 0 (writes only, a read fails)
 others      None: the access fails
 ==========  =============================================================
 
@@ -222,24 +226,24 @@ Address  Name            Access  Reset                Contents
 
 The field f of ``INDEX_SEL`` selects bits 10f+9 to 10f of the CRC for f from 0
 to 2, and bits 31 to 22 for f = 3. The reset value gives row r CRC r mod 4 and
-field 0. Unused bits read as zero and ignore writes.
+field 0.
 
 4.3 Row registers
 -----------------
 
 The row registers are listed in the following table.
 
-=============  ==============  ======  ======  ===================================================
-Row address    Name            Access  Reset   Contents
-=============  ==============  ======  ======  ===================================================
-0x000 + e      ``PROFILE[e]``  RW      0       Profile entry e, for e below ``PROFILES``
-0x040          ``CONTROL``     RW      0       Mode, operand, ageing and sweep command
-0x041          ``STATE``       RO      0       Sweep state
-0x400 + a      bank word       RO      \-      Bank a[9:8], word a[7:0] (read by a maintenance operation)
-=============  ==============  ======  ======  ===================================================
+=========================  ==============  ======  ======  ===================================================
+Row address                Name            Access  Reset   Contents
+=========================  ==============  ======  ======  ===================================================
+0x000 + e, e from 0 to 63  ``PROFILE[e]``  RW      0       Profile entry e
+0x040                      ``CONTROL``     RW      0       Mode, operand, ageing and sweep command
+0x041                      ``STATE``       RO      0       Sweep state
+0x400 + a                  bank word       RO      \-      Bank a[9:8], word a[7:0] (read by a maintenance operation)
+=========================  ==============  ======  ======  ===================================================
 
-An entry at or above ``PROFILES`` reads as zero and ignores writes, but is
-answered without error. The fields of a profile entry are listed in the
+``PROFILES`` is 16. An entry at or above ``PROFILES`` reads as zero and ignores
+writes, but is answered without error. The fields of a profile entry are listed in the
 following table.
 
 =======  =============  =============================================================
@@ -281,8 +285,9 @@ Bits    Field            Use
 5.1 Format
 ----------
 
-A frame has six beats. The first has ``ring_in_sof`` high. Its fields are listed
-in the following table.
+A frame has six beats. The first has ``ring_in_sof`` high. Cycles with
+``ring_in_valid`` low may fall between the beats of a frame. The fields of a
+frame are listed in the following table.
 
 ====  ==============  ===========================================================
 Beat  Bits            Contents
@@ -314,22 +319,24 @@ A stop that receives a request frame with a hop count above zero passes it with
 the hop count decreased by one. A stop that receives a request frame with a hop
 count of zero is addressed. It replaces the frame in flight by a response: the
 command with bit 3 set, the hop count and address unchanged, the status of
-section 5.2, and in the data beats the read data of the last access (zero after
-a write or a failed access).
+section 5.2, and in the data beats the read data of the last access when
+``done`` is set, and zero otherwise.
 
 5.2 Status
 ----------
 
 The status bits of a response are listed in the following table.
 
-====  ==============  ==================================================================
+====  ==============  ==========================================================================
 Bit   Name            Meaning
-====  ==============  ==================================================================
+====  ==============  ==========================================================================
 0     ``accepted``    The command of this frame was started
-1     ``done``        The last access has completed, and for a read the data is valid
+1     ``done``        The last access has completed without failing, and for a read the data
+                      is valid
 2     ``failed``      The last access has failed, and the data is zero
-3     ``core_reset``  The core has been in reset since the last response
-====  ==============  ==================================================================
+3     ``core_reset``  The core has been in reset since the last response, or since the ring
+                      reset if none has been sent since
+====  ==============  ==========================================================================
 
 ``done`` and ``failed`` describe the access that was started before this frame.
 Both are low while that access is still in progress, and both are low when no
@@ -339,16 +346,18 @@ outcome of an access is reported in every response until the next access is
 started.
 
 An access fails when the core is in reset at its start or during it, when its
-target does not exist, when it writes the bank space, or when its bank read
-cannot be issued within 64 core cycles.
+target does not exist or does not hold its address, when it writes the bank
+space, or when its bank read cannot be issued within 64 core cycles.
 
 5.3 Discard after reset
 -----------------------
 
-After either reset the stop discards beats, and drives ``ring_out_valid`` low,
+After a ring reset the stop discards beats, and drives ``ring_out_valid`` low,
 until it receives a beat with ``ring_in_sof`` high. A beat with ``ring_in_sof``
 high always starts a new frame. A frame cut short by a new start of frame is
-passed as it was received, and is not taken as an access.
+not taken as an access. Its beats that have already left the stop are changed
+as for a whole frame, so a response of fewer than six beats carries no outcome
+and is ignored by the master.
 
 6 Ordering and conflicts
 ========================
@@ -415,9 +424,15 @@ So a request with the thread of an accepted request one or three cycles earlier
 is never accepted, because it would share a bank port or miss the bypass. The
 first request after a reset is accepted whatever its thread.
 
-An accepted request that changes the slot parity cancels every maintenance
-operation that has not yet written its bank, and each cancelled operation is
-issued again.
+After an accepted request has changed the slot parity, a maintenance operation
+issued in one of the three slots before it can meet the packet of that request's
+slot, or of one of the two slots after it, on a bank. Such a packet cancels only
+the operations issued in those three slots on the bank that it reads (a bank
+read that already has its word completes), and each cancelled operation is
+issued again. No maintenance operation is issued in a slot on a bank that one of
+those operations writes. So maintenance goes on in every slot in which one of
+the slot thread's banks is idle, however often requests realign, and only the
+traffic of section 6.5 stops it.
 
 7 Resets
 ========
@@ -425,12 +440,32 @@ issued again.
 7.1 Core reset
 --------------
 
-``rst_n`` low at an edge resets the core domain. The reset is delayed in the top
-by a pipeline that follows the request, so that a request sampled at the first
-edge with ``rst_n`` high is accepted and completes normally. A core reset clears
-every valid bit, every register of section 4, the sweep and any pending bank
-read. It leaves the bank contents. While the core is in reset it accepts no
-request or beat, and ``out_valid`` and ``pt_out_valid`` are low.
+``rst_n`` low at an edge resets the core domain, and a reset of one edge is
+enough. A core reset clears every register of section 4, the sweep, the ageing
+pass and any pending bank read, and it leaves the bank contents. While the core
+is in reset it accepts no request or beat.
+
+The reset clears the requests in flight as given in the following table, for a
+request sampled at edge S. A request whose update was made is seen by the
+requests after the reset as given in section 6.1.
+
+=======================================  ===========  ============
+First edge after S with ``rst_n`` low    Bank update  Result
+=======================================  ===========  ============
+S+1 to S+4                               Not made     Not returned
+S+5 or S+6                               Made         Not returned
+S+7 or later                             Made         Returned
+=======================================  ===========  ============
+
+With R the first edge with ``rst_n`` low, the value driven after edge R still
+carries the result of the request sampled at edge R-7. ``out_valid`` and
+``pt_out_valid`` are low in every value driven after edge R+1 and later, up to
+the first result of a request, or the first beat, sampled after the reset.
+``out_thread`` can change once with ``out_valid`` low, in the value driven after
+edge R+1. Every maintenance operation issued before the reset has written its
+bank, or has been cleared, before any request sampled after the reset reads a
+bank. A request sampled at the first edge with ``rst_n`` high is accepted
+whatever its thread and completes normally.
 
 7.2 Ring reset
 --------------
@@ -445,7 +480,9 @@ completed it. While the ring stop is in reset ``ring_out_valid`` is low.
 A core reset alone fails the access in progress and every access started while
 it lasts, and sets ``core_reset`` in the next response. A ring access is
 accepted once the end of the core reset has been seen in the ring domain, at
-most three ``ring_clk`` cycles after it ends. A frame addressed to the stop before that fails with
-``core_reset`` set. A ring reset alone leaves the core domain and its traffic
-unchanged, and a frame whose first beat is sampled at the first edge with
-``ring_rst_n`` high is taken as an access.
+most three ``ring_clk`` cycles after it ends. A ``WRITE`` or ``READ`` addressed
+to the stop before that is not accepted, and its response has ``core_reset``
+set. A write that a core reset fails may still have landed after the reset. A
+ring reset alone leaves the core domain and its traffic unchanged, and a frame
+whose first beat is sampled at the first edge with ``ring_rst_n`` high is taken
+as an access.

@@ -68,23 +68,41 @@ The RTL of both levels is frozen at commit ``f5a215e``, whose RTL the first
 routed runs of both levels were built from. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and is listed here with that
 reason and its commit. The changes since the freeze are listed in the
-following table. Both touch only an assertion and registers that have no
-load, which synthesis removes, but they shift Yosys's internal numbering, so
-ABC maps the slice to a slightly different netlist (19,115 and 19,134 cells
-against 18,919).
+following table. The first two touch only an assertion and registers that
+have no load, which synthesis removes, but they shift Yosys's internal
+numbering, so ABC maps the slice to a slightly different netlist (19,115 and
+19,134 cells against 18,919). The third changes the function of the core reset
+and of the maintenance lane, and every layout recorded so far was built before
+it.
 
-=========  =========================================================================
-Commit     Change and reason
-=========  =========================================================================
-c413e05    ``read_write_apart`` (bank read and write apart) waits for the slice's
-           first low ``reset_n``. Every gate-level run of the top stopped at the
-           first edge on it: from a random start the top's reset pipeline holds
-           the slices' ``reset_n`` high, and the valid bits were random.
-d0f0253    It waits for four consecutive low cycles instead. The valid bits of
-           stages 4 to 6 follow stage 3 without a reset of their own, so a single
-           random low cycle at the start cleared only stage 3, and the runs from
-           one of the three random starts still stopped on it.
-=========  =========================================================================
+==============  =========================================================================
+Commit          Change and reason
+==============  =========================================================================
+c413e05         ``read_write_apart`` (bank read and write apart) waits for the slice's
+                first low ``reset_n``. Every gate-level run of the top stopped at the
+                first edge on it: from a random start the top's reset pipeline held
+                the slices' ``reset_n`` high, and the valid bits were random.
+d0f0253         It waits for four consecutive low cycles instead. At that commit the
+                valid bits of stages 4 to 6 followed stage 3 without a reset of their
+                own, so a single random low cycle at the start cleared only stage 3,
+                and the runs from one of the three random starts still stopped on it.
+@@RTL_COMMIT@@  The result collector clears its valid bits, ``out_valid`` and the result
+                on the first tap of the core reset pipeline, which keeps two taps instead
+                of seven, and each slice's port reset clears the valid bits of stages 3
+                to 6 of both lanes as well as stage 2. A core reset had reached each
+                stage only through a delay line that follows the data, so it never caught
+                an operation already ahead of it. A request's update was lost across a
+                reset of one or two edges, a sweep clear issued before a reset wrote a
+                bank in the cycle in which a request read it, and results were returned
+                while in reset. A packet now cancels only the maintenance operations on
+                the bank that it reads that could meet it after a realignment (*Interface
+                Description*, section 6.6). A realignment had cancelled every maintenance
+                operation in flight, so requests that each realign (one every four
+                cycles) stopped the sweep and failed bank reads. ``read_write_apart``
+                waits only for the first reset of four cycles (power-up from a random
+                start) and is then in force at every edge, in and after every later
+                reset.
+==============  =========================================================================
 
 2 Function
 ==========
@@ -141,12 +159,12 @@ because hashed indices spread over every word of a thread and cannot keep the
 two apart. Banks 0 and 1 belong to thread 0, banks 2 and 3 to thread 1. The
 addressing of the 10-bit index is given in the following table.
 
-=======  ============  ==============  =============  ==================================
-Mode     Bank          Word            Half           State (x, y)
-=======  ============  ==============  =============  ==================================
-counter  2t + i[9]     i[8:1]          i[0]           x is the addressed half, y the other
-meter    2t + i[8]     i[7:0]          \-             x is bits 31:0, y is bits 63:32
-=======  ============  ==============  =============  ==================================
+=======  ============  ==============  ====================================  ==================================
+Mode     Bank          Word            Half                                  State (x, y)
+=======  ============  ==============  ====================================  ==================================
+counter  2t + i[9]     i[8:1]          i[0] (0: bits 31:0, 1: bits 63:32)    x is the addressed half, y the other
+meter    2t + i[8]     i[7:0]          \-                                    x is bits 31:0, y is bits 63:32
+=======  ============  ==============  ====================================  ==================================
 
 A row therefore holds 2,048 counters of 32 bits, or 1,024 meters, each stored as
 a committed arrival time x and a peak arrival time y. In meter mode index bit 9
@@ -297,10 +315,16 @@ accepted request. The accept rule and its outcome are given in the *Interface
 Description*, section 6.6. The slice keeps its own copy of the owner from
 ``req_valid`` and ``req_thread``, and it issues maintenance for the owner's banks.
 A request that is accepted against the alternation (after at least three idle
-cycles) realigns both copies, and the slice then cancels and issues again every
-maintenance operation that has not written its bank. Without this a maintenance
-write issued one or three cycles before could meet the request's read on the
-bank port.
+cycles) realigns both copies. A maintenance write issued one or three slots
+before a packet can then fall on the packet's bank, where it would meet the
+packet's read on the bank port or land between its read and its write. The
+slice therefore compares each packet's bank with the banks that the operations
+in stages 3 and 5 write. On a match it cancels the operations on that bank in
+stages 3 to 5, except a bank read in stage 5, which has its word, and issues
+them again. It issues no new operation on a bank that the operations in stages
+3 and 5 write. With the slots alternating those operations belong to the other
+thread, so neither rule takes effect. The outcome is given in the
+*Interface Description*, section 6.6.
 
 4 Maintenance
 =============
@@ -324,10 +348,9 @@ Priority  Operation       Write
 
 Here ts is ``in_timestamp`` sampled at edge 0 of the operation's slot (the slot
 of the packet beside it), which the match unit drives in every cycle, valid or
-not. A bank read and a sweep clear serve the
-lower-numbered of the eligible banks first. Ageing takes the thread's two banks
-in turn when both are idle, because serving the lower one first would stop the
-pass of the upper one whenever traffic is light.
+not. A sweep clear writes the value of the mode that ``CONTROL`` holds when the
+clear is issued, so a ``CONTROL`` write that starts a pass and changes a mode
+clears in the new mode.
 
 4.2 Sweep
 ---------
@@ -335,21 +358,29 @@ pass of the upper one whenever traffic is light.
 A write of ``CONTROL.sweep`` clears ``STATE.done``, sets ``STATE.busy`` and
 starts a pass over words 0 to 255 of each of the four banks. A start while busy
 restarts the pass. The pass ends when every word has been cleared, which sets
-``STATE.done`` and clears ``STATE.busy``. With hashed traffic a bank is idle in
-about half of its slots, so the pass takes about 1,024 cycles. Traffic that uses
-one bank in every slot stops the pass on that bank until a slot frees. A per-word
-clear flag would bound the clear time, but at 1,024 scan flops per slice it would
-add about 15% to the slice's cell area, so it is not provided.
+``STATE.done`` and clears ``STATE.busy``. Without traffic the pass takes
+@@PASS_CYCLES@@ cycles from the row's answer to the ``CONTROL`` write to
+``STATE.done``. Under traffic each slot of a thread that no bank read takes
+clears one word, on the lower of the thread's idle banks whose pass is not yet
+done. Traffic that uses one bank in every slot stops the pass on that bank until
+a slot frees. A per-word clear flag would bound the clear time, but at 1,024
+scan flops per slice it would add about 15% to the slice's cell area, so it is
+not provided.
 
 4.3 Ageing
 ----------
 
 With ``CONTROL.age`` set, each meter bank is visited word by word in a continuous
 pass. A time lies behind ts by more than 2^29 when d is 2^28 to 2^32 - 2^29 - 1.
-The timestamp advances in every cycle, with traffic or without, so a word then
-never lies more than 2^29 plus the time of one pass behind the timestamp. A
-pass takes about 1,024 cycles, far below the 2^32 - 2^28 units of section 2.4
-as long as the timestamp advances by at most 2^20 units in a cycle.
+Each slot of a thread that no bank read or sweep clear takes carries one ageing
+step on an idle meter bank of the thread. The steps take the thread's two banks
+in turn when both are idle, because serving the lower one first would stop the
+pass of the upper one whenever traffic is light. Without traffic each bank is
+thus stepped once in four cycles, and a pass over its 256 words takes 1,024
+cycles. The timestamp advances in every cycle, with traffic or without, so a
+word never lies more than 2^29 plus the time of one pass behind the timestamp.
+Without traffic that is far below the 2^32 - 2^28 units of section 2.4 as long
+as the timestamp advances by at most 2^20 units in a cycle.
 
 Traffic that uses one bank in every slot of its thread stops the pass on that
 bank. A word of that bank that nothing touches for 2^32 - 2^28 units (4.03 s at
@@ -390,8 +421,14 @@ are given in section 8.
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks.
-Each passes a register pipeline in the top that follows the data, so that each
-stage leaves reset in the cycle in which the first request reaches it. What a
+``rst_n`` clears the input stage's valid bits and slot history directly. The
+top registers it once for the rest of its core logic (the request valid bit of
+edge 1, the result collector, the pass-through bus and the configuration agent)
+and twice for the slices. A slice's port reset clears the valid bits of stages
+2 to 6 of both lanes at every edge at which it is low, and its registered copy
+resets the state that stage 3 reads one cycle later, when the first request
+after the reset reaches stage 3. ``ring_rst_n`` clears the ring stop's input stage and
+synchronizers directly and the rest of the stop through one register. What a
 reset of each domain alone does is given in the *Interface Description*,
 section 7.
 
@@ -700,9 +737,11 @@ logic of ``access_armed``                      still high. A frame is accepted o
                                                period shorter than the ring period.
 =============================================  ==================================================
 
-Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1) are
-not equivalent and survive the bench. They differ from the design only by a
-stale ``cfg_rvalid`` pulse after a core reset that meets a bank read in
-flight. Seeing it would need a new register access to the same row whose
-answer window meets the pulse, about 50 to 65 cycles after the reset, and
-that depends on the crossing latency. No test is written for it.
+Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1) survived
+the bench on the RTL before the third change of section 1.2. They differed from
+the design only by a stale ``cfg_rvalid`` pulse after a core reset that met a
+bank read in flight. The slice's port reset now clears the maintenance lane's
+valid bits one edge before its registered copy clears ``read_open`` and the
+pending read, so no bank read is in flight when ``read_open`` falls. These
+mutants are therefore expected to be equivalent, which the next mutation check
+is to confirm.
