@@ -42,7 +42,7 @@ No.   Failing case                                            Severity  Fix or r
       unseen by the ring. A read held over the reset runs               Accesses fail while it is set, with a sticky status
       after it, and the next frame returns stale data.                  bit. The core takes a request only after seeing it
                                                                         low once since its reset.
-5     A frame whose header beat arrives while the stop is     Serious   Start-of-frame bits on both ring ports. After either    Bench run ``ring_reset``
+5     A frame whose header beat arrives while the stop is     Serious   Start-of-frame bits on both ring ports. After a ring    Bench run ``ring_reset``
       in reset loses its header, and its address beat is                reset the stop discards beats until a start of frame.
       taken as a header.
 6     Slot parity not tied to ``in_thread``. After a reset    Serious   Parity taken from ``in_thread`` of accepted requests.   Bench run ``slots``
@@ -67,10 +67,12 @@ No.   Failing case                                            Severity  Fix or r
       thread-0 request, two idle cycles and another thread-0            alternating slot owner, or after three idle cycles.
       request three cycles later put the first one's write              So a request of the thread of an accepted request one
       and the second one's read on one bank port at edge 7.             or three cycles earlier is never accepted.
-12    After three idle cycles a request may start the other   Serious   A realignment cancels every maintenance operation       Bench run ``slots``
-      parity. A sweep clear issued one or three cycles                  that has not written its bank, and the slice issues it
-      before then writes its bank at the edge at which the              again. Clears and ageing steps can repeat, so the
-      new request reads it.                                             repeat changes no outcome.
+12    After three idle cycles a request may start the other   Serious   A packet cancels the maintenance operations on the      Bench runs ``slots`` and
+      parity. A sweep clear issued one or three cycles                  bank that it reads whose writes would meet its read     ``realign_maintenance``
+      before then writes its bank at the edge at which the              after a realignment, and the slice issues them again.
+      new request reads it.                                             None is issued on such a bank in that slot. Clears and
+                                                                        ageing steps can repeat, so the repeat changes no
+                                                                        outcome.
 13    Ageing needs an idle bank slot and the stage knows      Serious   ``in_timestamp`` is current in every cycle and          Bench run ``meter_time``
       time only from accepted requests. After a 2.5 s link              maintenance takes it. A stored time is read as ahead
       outage, or on a bank that one flow holds in every                 only within 2^28 units, the most that a tolerance and

@@ -71,9 +71,8 @@ reason and its commit. The changes since the freeze are listed in the
 following table. The first two touch only an assertion and registers that
 have no load, which synthesis removes, but they shift Yosys's internal
 numbering, so ABC maps the slice to a slightly different netlist (19,115 and
-19,134 cells against 18,919). The third changes the function of the core reset
-and of the maintenance lane, and every layout recorded so far was built before
-it.
+19,134 cells against 18,919). The last two change the function of the core reset
+and of the maintenance lane.
 
 ==============  =========================================================================
 Commit          Change and reason
@@ -86,7 +85,7 @@ d0f0253         It waits for four consecutive low cycles instead. At that commit
                 valid bits of stages 4 to 6 followed stage 3 without a reset of their
                 own, so a single random low cycle at the start cleared only stage 3,
                 and the runs from one of the three random starts still stopped on it.
-@@RTL_COMMIT@@  The result collector clears its valid bits, ``out_valid`` and the result
+d2c136a         The result collector clears its valid bits, ``out_valid`` and the result
                 on the first tap of the core reset pipeline, which keeps two taps instead
                 of seven, and each slice's port reset clears the valid bits of stages 3
                 to 6 of both lanes as well as stage 2. A core reset had reached each
@@ -102,6 +101,9 @@ d0f0253         It waits for four consecutive low cycles instead. At that commit
                 waits only for the first reset of four cycles (power-up from a random
                 start) and is then in force at every edge, in and after every later
                 reset.
+e495db5         ``out_thread`` holds through a core reset. The collector's first reset
+                tap had let it take the thread of a request that the reset cleared,
+                with ``out_valid`` low.
 ==============  =========================================================================
 
 2 Function
