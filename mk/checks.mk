@@ -26,9 +26,12 @@ FLAT_FAULT    := tests/cases/salu_row_ports_only.v
 XPROP_FAULT   := tests/cases/salu_ring_stop_unreset.sv
 TARGETS_FAULT := tests/cases/salu_targets_fault.def
 TARGETS_LEFS  := tests/cases/salu_row_outline.lef
+POWER_SOURCES := signoff/salu.power.toml
+POWER_FAULT   := tests/cases/salu_power_first_floorplan.toml
 
 .PHONY: checks checks-faults flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) \
-        xprop-rtl xprop-gates targets-salu_row targets-salu flat-fault xprop-fault targets-fault
+        xprop-rtl xprop-gates targets-salu_row targets-salu flat-fault xprop-fault targets-fault \
+        power-sources power-sources-fault
 
 # Run a check into its log, show its result lines and keep its status.
 # A time-out ends it with status 124. $(1) log, $(2) command
@@ -50,8 +53,28 @@ define run_bench
 	 grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(1) || { echo "no clean verdict, log in $(1)"; exit 1; }
 endef
 
-checks: flat-timing xprop-rtl xprop-gates targets-salu_row targets-salu
-checks-faults: flat-fault xprop-fault targets-fault
+checks: flat-timing xprop-rtl xprop-gates targets-salu_row targets-salu power-sources
+checks-faults: flat-fault xprop-fault targets-fault power-sources-fault
+
+# ---------------------------------------------------------------------------
+# Package model
+# ---------------------------------------------------------------------------
+# The top's sign-off runs read their feed points from a copy of the output of
+# 'make bumps', which must equal the one from the current floorplan.
+power-sources: $(BUILD)/salu/bumps.toml
+	$(call run_check,$(CHECKS_LOGS)/power_sources.log,\
+	    $(PYTHON_EXE) scripts/check_power_sources.py $< $(POWER_SOURCES))
+
+# The first floorplan's model, 50 um short of the east edge, must fail.
+power-sources-fault:
+	@mkdir -p $(CHECKS_LOGS)
+	@if $(PYTHON_EXE) scripts/check_power_sources.py $(POWER_SOURCES) $(POWER_FAULT) \
+	    > $(CHECKS_LOGS)/power_sources_fault.out 2>&1; then \
+	    echo "the check passed $(POWER_FAULT)"; exit 1; \
+	fi
+	@grep '^FAIL power_sources VDD: committed 720 points' $(CHECKS_LOGS)/power_sources_fault.out \
+	    || { echo "the check did not find the stale model"; cat $(CHECKS_LOGS)/power_sources_fault.out; exit 1; }
+	@echo "PASS: the first floorplan's model failed the check"
 
 # ---------------------------------------------------------------------------
 # Flat timing

@@ -36,6 +36,7 @@ signoff:
 	$(call signoff_step,xprop_gates,$(MAKE) --no-print-directory xprop-gates)
 	$(call signoff_step,row_targets,$(MAKE) --no-print-directory targets-salu_row)
 	$(call signoff_step,top_targets,$(MAKE) --no-print-directory targets-salu)
+	$(call signoff_step,power_sources,$(MAKE) --no-print-directory power-sources)
 	$(call signoff_step,row_floorplan,$(MAKE) --no-print-directory floorplan-final-salu_row)
 	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-sim \
 	    SCAN_ROW_NETLIST=$(BUILD)/salu_row/6_final.v SCAN_TOP_NETLIST=$(BUILD)/salu/6_final.v)
