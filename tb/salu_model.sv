@@ -754,7 +754,7 @@ package salu_model_pkg;
       last          = versions.size() - 1;
       if (version_hi[last] > cycle + 3)
         version_hi[last] = cycle + 3;
-      push_version(reset_config(), cycle - 12, cycle + 3);
+      push_version(reset_config(), cycle, cycle + 3);
       schedule(3, cycle, 0, 64'h0);
       for (int r = 0; r < ROWS; r++) begin
         sweep_state[r] = 0;
@@ -857,6 +857,7 @@ package salu_model_pkg;
             for (int h = 0; h < hn[w]; h++)
               hp[w][h] = 1'b0;
             settle_unknown(w);
+            dedupe(w);
             wlast[w]  = upto;
             wcycle[w] = cycle;
           end
@@ -1053,10 +1054,9 @@ package salu_model_pkg;
     // ----------------------------------------------------------------------
     // Packets
     // ----------------------------------------------------------------------
-    // Checks one result against the model and updates the banks. With observed low the
-    // result was lost to a reset. With optional high a reset met the packet in flight, so it
-    // may or may not have written.
-    function void process(packet_t p, logic [255:0] result, logic [15:0] flag, bit observed, bit optional);
+    // Checks one result against the model and updates the banks. With observed low a core
+    // reset took the result, but the update was made.
+    function void process(packet_t p, logic [255:0] result, logic [15:0] flag, bit observed);
       config_t              cfg;
       logic [ROWS-1:0][9:0] index;
       int                   count;
@@ -1099,7 +1099,7 @@ package salu_model_pkg;
           if (ops[r].active)
             expand(touched[c][r], p.log_before);
         end
-        consistent[c] = evaluate(c, p, result, flag, observed, optional);
+        consistent[c] = evaluate(c, p, result, flag, observed);
         if (consistent[c])
           count++;
       end
@@ -1177,7 +1177,7 @@ package salu_model_pkg;
     endfunction
 
     // Evaluates the rows of one packet under configuration c. Returns whether every row matches.
-    function bit evaluate(int c, packet_t p, logic [255:0] result, logic [15:0] flag, bit observed, bit optional);
+    function bit evaluate(int c, packet_t p, logic [255:0] result, logic [15:0] flag, bit observed);
       bit          ok;
       int          w;
       logic [31:0] res, obs_r;
@@ -1221,8 +1221,6 @@ package salu_model_pkg;
             any_match = 1'b1;
             keep(c, r, next_set, hp[w][h]);
           end
-          if (optional)
-            keep(c, r, hv[w][h], hp[w][h]);
         end
         if (ops[r].meter && ops[r].opcode == OP_METER && obs_f < 3)
           color_seen[obs_f]++;
@@ -1290,8 +1288,6 @@ package salu_model_pkg;
             foreach (members[i]) begin
               w = touched[c][members[i]];
               keep(c, members[i], exact(cm_next[i]), hp[w][choice[i]]);
-              if (optional)
-                keep(c, members[i], hv[w][choice[i]], hp[w][choice[i]]);
             end
           end
         end

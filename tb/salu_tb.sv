@@ -309,43 +309,58 @@ module salu_tb;
     end
   endfunction
 
-  // The result of the request sampled eight edges ago
+  // The result of the request sampled eight edges ago. A core reset at its edges 1 to 4 drops
+  // the request, one at edge 5 or 6 keeps its update but drops its result, and one at edge 7
+  // may still let the result out.
   function automatic void check_result();
     longint  s;
     packet_t p;
-    bit      optional;
+    int      reset_edge;
+    bit      live;
     s = cycle - 8;
     p = hist_packet[s % HISTORY];
-    optional = 1'b0;
-    for (longint e = s + 1; e < cycle; e++)
-      if (!hist_rst[e % HISTORY])
-        optional = 1'b1;
-    if (p.request.valid && hist_rst[s % HISTORY]) begin
+    reset_edge = 8;
+    for (int e = 7; e >= 1; e--)
+      if (!hist_rst[(s + e) % HISTORY])
+        reset_edge = e;
+    live = p.request.valid && hist_rst[s % HISTORY];
+    if (live && reset_edge >= 7) begin
       if (out_valid === 1'b1) begin
         if (out_thread !== p.request.thread)
           error($sformatf("out_thread %0d for a request of thread %0d from cycle %0d", out_thread,
                           p.request.thread, s));
-        model.process(p, out_result, out_flag, 1'b1, optional);
+        model.process(p, out_result, out_flag, 1'b1);
         result_log[s] = out_result;
         flag_log[s]   = out_flag;
         results_seen++;
         if (cycle >= window_from && cycle < window_to)
           window_count++;
-      end else if (optional) begin
-        model.process(p, '0, '0, 1'b0, 1'b1);
+      end else if (reset_edge == 7) begin
+        model.process(p, '0, '0, 1'b0);
         drops_seen++;
       end else begin
         error($sformatf("out_valid is %b eight cycles after the request of cycle %0d", out_valid, s));
       end
-    end else if (out_valid !== 1'b0) begin
-      error($sformatf("out_valid is %b with no request eight cycles before", out_valid));
+    end else begin
+      if (live) begin
+        if (reset_edge >= 5)
+          model.process(p, '0, '0, 1'b0);
+        drops_seen++;
+      end
+      if (out_valid !== 1'b0) begin
+        if (live)
+          error($sformatf("out_valid is %b for the request of cycle %0d, with a core reset at its edge %0d",
+                          out_valid, s, reset_edge));
+        else
+          error($sformatf("out_valid is %b with no request eight cycles before", out_valid));
+      end
     end
     if (out_valid !== 1'b1 && (out_result !== '0 || out_flag !== '0))
       error($sformatf("out_result or out_flag not zero with out_valid low (flags 0x%0h)", out_flag));
     if (out_valid === 1'b1) begin
       thread_known = 1'b1;
       last_thread  = out_thread;
-    end else if (thread_known && out_thread !== last_thread && !optional) begin
+    end else if (thread_known && out_thread !== last_thread && reset_edge == 8) begin
       error("out_thread changed with out_valid low");
     end
   endfunction
@@ -860,17 +875,23 @@ module salu_tb;
       @(posedge clk);
   endtask
 
-  // Ends a core reset with a request at the first edge that samples rst_n high.
-  task automatic issue_release(request_t r);
+  // Drives one request in the next cycle, with rst_n at the given level.
+  task automatic issue_at_reset(request_t r, logic value);
     @(posedge clk);
     #(2.0 * core_skew());
-    rst_n        = 1'b1;
+    issued_cycle = cycle + 1;
+    rst_n        = value;
     in_valid     = r.valid;
     in_thread    = r.thread;
     in_key       = r.key;
     in_operand   = r.operand;
     in_length    = r.length;
     in_instr     = r.instr;
+  endtask
+
+  // Ends a core reset with a request at the first edge that samples rst_n high.
+  task automatic issue_release(request_t r);
+    issue_at_reset(r, 1'b1);
   endtask
 
   // Drives the core reset from the next cycle on.
@@ -2727,6 +2748,262 @@ module salu_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: reset_in_flight
+  // ------------------------------------------------------------------------
+  function automatic logic [31:0] row_result(longint at, int row);
+    if (!result_log.exists(at))
+      return 'x;
+    return result_log[at][32*row +: 32];
+  endfunction
+
+  // An ADD of 1 at edge 0, a core reset of the given length from the given edge, and an ADD of
+  // 100 on the same word by the same thread at the first edge with rst_n high. The first update
+  // lands only when the reset starts at edge 5 or later.
+  task automatic in_flight_case(logic thread, int distance, int length);
+    logic [255:0]         key;
+    logic [ROWS-1:0][9:0] index;
+    logic [31:0]          start [2];
+    logic [31:0]          expect_value;
+    logic [63:0]          value;
+    longint               first, second;
+    longint               read_at [2];
+    string                where;
+    int                   row;
+    key   = random_key();
+    where = $sformatf("thread %0d, core reset from edge %0d for %0d edges", thread, distance, length);
+    for (int t = 0; t < 2; t++)
+      start[t] = $urandom_range(32'h7fff_ffff, 32'h100);
+
+    // Known word of each thread
+    idle(4);
+    issue(make_request(1'b0, key, all_rows(OP_WRITE, 5'd0), {4{start[0]}}, 16'd64));
+    issue(make_request(1'b1, key, all_rows(OP_WRITE, 5'd0), {4{start[1]}}, 16'd64));
+    idle(4);
+
+    // Request, reset in flight, request at the release
+    issue(make_request(thread, key, all_rows(OP_ADD, 5'd0), {4{32'd1}}, 16'd64));
+    first = issued_cycle;
+    idle(distance - 1);
+    set_reset(1'b0);
+    idle(length - 1);
+    issue_release(make_request(thread, key, all_rows(OP_ADD, 5'd0), {4{32'd100}}, 16'd64));
+    second = issued_cycle;
+
+    // Both words read back
+    idle(4);
+    for (int t = 0; t < 2; t++) begin
+      issue(make_request(t, key, all_rows(OP_READ, 5'd0), '0, 16'd64));
+      read_at[t] = issued_cycle;
+    end
+    idle(10);
+
+    expect_value = start[thread] + (distance >= 5 ? 32'd1 : 32'd0) + 32'd100;
+    if (distance < 7 && result_log.exists(first))
+      error($sformatf("%s: the request of cycle %0d returned a result", where, first));
+    for (int r = 0; r < ROWS; r++) begin
+      if (row_result(second, r) !== expect_value) begin
+        error($sformatf("%s: row %0d ADD at the release returned 0x%08h, expected 0x%08h", where, r,
+                        row_result(second, r), expect_value));
+        break;
+      end
+      if (row_result(read_at[thread], r) !== expect_value) begin
+        error($sformatf("%s: row %0d word of thread %0d reads 0x%08h, expected 0x%08h", where, r, thread,
+                        row_result(read_at[thread], r), expect_value));
+        break;
+      end
+      if (row_result(read_at[!thread], r) !== start[!thread]) begin
+        error($sformatf("%s: row %0d word of thread %0d reads 0x%08h, expected 0x%08h", where, r, !thread,
+                        row_result(read_at[!thread], r), start[!thread]));
+        break;
+      end
+    end
+
+    // One row's word through the ring
+    row   = (distance + 3 * length) % ROWS;
+    index = row_indices(model.latest().key_mask, model.latest().index_sel, key);
+    ring_read(row_address(row, ROW_BANK_BASE + {2'b00, thread, index[row][9], index[row][8:1]}), value);
+    if (value[32*index[row][0] +: 32] !== expect_value)
+      error($sformatf("%s: row %0d ring read of the word gives 0x%016h, expected 0x%08h in half %0d", where, row,
+                      value, expect_value, index[row][0]));
+  endtask
+
+  // Requests in every cycle into a core reset and out of it
+  task automatic reset_under_traffic(int length, logic first_thread);
+    logic thread;
+    thread = first_thread;
+    for (int i = 0; i < 40; i++) begin
+      issue(random_request(thread));
+      thread = !thread;
+    end
+    for (int i = 0; i < length; i++) begin
+      issue_at_reset(random_request(thread), 1'b0);
+      thread = !thread;
+    end
+    thread = $urandom_range(1);
+    issue_release(random_request(thread));
+    full_rate(40, !thread);
+    idle(10);
+  endtask
+
+  // A sweep started 20 to 80 cycles before a short core reset, then requests of the two threads
+  // in turn from the first or the second edge with rst_n high. The reset ends the sweep, and a
+  // clear issued before it must not meet the bank port of a request after it. Eight rounds take
+  // each first thread with each parity of the delay twice. Every word holds a value first, so
+  // that a clear that lands on the wrong word shows in the scan.
+  task automatic sweep_across_reset(int length, int delay, int half);
+    logic [63:0] value;
+    logic        thread;
+    ring_write(top_address(TOP_INDEX_SEL), {32'h0, INDEX_SEL_SPREAD});
+    solver_setup();
+    fill_memory(half);
+
+    for (int i = 0; i < 8 && !finished; i++) begin
+      thread = i[0];
+      ring_write(all_rows_address(ROW_CONTROL), 64'h100);
+      idle(2 * $urandom_range(39, 10) + i[1]);
+      set_reset(1'b0);
+      idle(length - 1);
+      if (delay == 0) begin
+        issue_release(random_request(thread));
+        full_rate(29, !thread);
+      end else begin
+        set_reset(1'b1);
+        full_rate(30, thread);
+      end
+      idle(10);
+      ring_read(row_address(i % ROWS, ROW_STATE), value);
+    end
+
+    ring_write(top_address(TOP_INDEX_SEL), {32'h0, INDEX_SEL_SPREAD});
+    solver_setup();
+    scan_memory(half);
+  endtask
+
+  task automatic run_reset_in_flight();
+    power_up();
+    set_controls('0, 1'b1);
+    wait_sweep(8'hff, 4000);
+    new_hot_keys();
+
+    // Lost update: every reset distance and length, both threads
+    for (int t = 0; t < 2; t++)
+      for (int length = 1; length <= 2; length++)
+        for (int distance = 1; distance <= 7; distance++)
+          in_flight_case(t, distance, length);
+
+    // Results while in reset
+    reset_under_traffic(16, 1'b0);
+    reset_under_traffic(1, 1'b1);
+    reset_under_traffic(2, 1'b0);
+    reset_under_traffic(16, 1'b1);
+    reset_under_traffic(3, 1'b1);
+
+    // Sweep across a reset
+    sweep_across_reset(1, 0, 1);
+    sweep_across_reset(2, 0, 0);
+    sweep_across_reset(1, 1, 1);
+    sweep_across_reset(2, 1, 0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run: realign_maintenance
+  // ------------------------------------------------------------------------
+  // A sweep pass with no traffic reads done in every row 2,025 cycles after the ring answer of
+  // the CONTROL write, of which about 950 go to reading STATE of eight rows in turn. Realigning
+  // traffic may take at most twice that.
+  localparam int PASS_IDLE  = 2025;
+  localparam int PASS_BOUND = 2 * PASS_IDLE;
+
+  bit realign_stop = 1'b0;
+
+  // READs of random keys, the threads in turn. With an even period every request comes after
+  // three idle cycles against the slot owner, and realigns the slots.
+  task automatic realign_reads(int period);
+    logic thread;
+    thread = 1'b0;
+    while (!realign_stop && !finished) begin
+      issue(make_request(thread, random_key(), all_rows(OP_READ, 5'd0), {4{$urandom}}, 16'd64));
+      thread = !thread;
+      idle(period - 1);
+    end
+  endtask
+
+  // STATE of row 0 until it reads done, then of each other row in turn. Gives the cycles from
+  // start to the last read of row 0 that shows it busy, to the first that shows it done, and to
+  // the one that shows the last row done.
+  task automatic sweep_done_times(int period, longint start, output longint busy, output longint first_done,
+                                  output longint last_done);
+    logic [63:0] value;
+    busy       = -1;
+    first_done = -1;
+    last_done  = -1;
+    for (int r = 0; r < ROWS && !finished; r++) begin
+      value = '0;
+      while (cycle - start <= PASS_BOUND && !finished) begin
+        ring_read(row_address(r, ROW_STATE), value);
+        if (value[1])
+          break;
+        if (r == 0)
+          busy = cycle - start;
+      end
+      if (!value[1]) begin
+        error($sformatf("request every %0d cycles: sweep of row %0d not done after %0d cycles", period, r,
+                        PASS_BOUND));
+        return;
+      end
+      if (r == 0)
+        first_done = cycle - start;
+      last_done = cycle - start;
+    end
+  endtask
+
+  // One sweep pass with a request every period cycles, none for a period of 0, and bank reads
+  // of words that hold a value before it.
+  task automatic realign_pass(int period);
+    logic [255:0] key;
+    logic [15:0]  address [6];
+    logic [63:0]  value;
+    longint       start;
+    longint       busy;
+    longint       first_done;
+    longint       last_done;
+    for (int k = 0; k < 6; k++) begin
+      key        = key_for(same_word(k % 2, (k / 2) % 2, 20 + 37 * k, k % 2, 3));
+      address[k] = row_address(k, ROW_BANK_BASE + {2'b00, 1'(k % 2), 1'((k / 2) % 2), 8'(20 + 40 * k)});
+      slot_pair(k % 2, key, all_rows(OP_WRITE, 5'd0), {4{32'(1000 * period + k + 1)}});
+    end
+    idle(4);
+
+    realign_stop = 1'b0;
+    fork
+      if (period > 0)
+        realign_reads(period);
+      begin
+        ring_write(all_rows_address(ROW_CONTROL), 64'h100);
+        start = cycle;
+        for (int k = 0; k < 6; k++)
+          ring_read(address[k], value);
+        sweep_done_times(period, start, busy, first_done, last_done);
+        $display("sweep pass, request every %0d cycles: row 0 busy at %0d and done at %0d cycles, every row done at %0d",
+                 period, busy, first_done, last_done);
+        realign_stop = 1'b1;
+      end
+    join
+    idle(8);
+  endtask
+
+  task automatic run_realign_maintenance();
+    power_up();
+    profile_table[0] = {16'h0000, 16'd0, 16'h0100, 16'd0};
+    configure(controls(5'b0_00_00, 5'b0_01_00, 5'b0_10_00, 5'b0_11_00,
+                       5'b0_00_00, 5'b0_01_00, 5'b0_10_00, 5'b0_11_00), 1);
+    realign_pass(4);
+    realign_pass(6);
+    realign_pass(8);
+    realign_pass(0);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
   initial begin
@@ -2760,6 +3037,8 @@ module salu_tb;
       "config":     run_config();
       "maintenance": run_maintenance();
       "meter_scale": run_meter_scale();
+      "reset_in_flight":     run_reset_in_flight();
+      "realign_maintenance": run_realign_maintenance();
       default:      error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
