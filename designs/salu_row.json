@@ -57,7 +57,9 @@
       "+test=slots",
       "+test=config",
       "+test=maintenance",
-      "+test=meter_scale"
+      "+test=meter_scale",
+      "+test=reset_in_flight",
+      "+test=realign_maintenance"
     ]
   },
   "spec": "doc/spec.rst",

@@ -361,7 +361,7 @@ A write of ``CONTROL.sweep`` clears ``STATE.done``, sets ``STATE.busy`` and
 starts a pass over words 0 to 255 of each of the four banks. A start while busy
 restarts the pass. The pass ends when every word has been cleared, which sets
 ``STATE.done`` and clears ``STATE.busy``. Without traffic the pass takes
-@@PASS_CYCLES@@ cycles from the row's answer to the ``CONTROL`` write to
+1,028 cycles from the row's answer to the ``CONTROL`` write to
 ``STATE.done``. Under traffic each slot of a thread that no bank read takes
 clears one word, on the lower of the thread's idle banks whose pass is not yet
 done. Traffic that uses one bank in every slot stops the pass on that bank until
