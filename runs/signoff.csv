@@ -20,18 +20,18 @@ salu_row,bench_cycles,6693
 salu_row,bench_packets_per_kcycle,1000
 salu_row,bench_window_end_ns,6552.5
 salu_row,bench_window_start_ns,3542.5
-salu_row,cell_area_um2,2950.79
-salu_row,core_area_um2,10668.4
-salu_row,die_area_um2,10771.9
+salu_row,cell_area_um2,2870.03
+salu_row,core_area_um2,10461.2
+salu_row,die_area_um2,10564.8
 salu_row,excepted_endpoints,0
 salu_row,exceptions,2
-salu_row,hold_slack_ns,0.005751
+salu_row,hold_slack_ns,0.00407
 salu_row,period_ns,1
-salu_row,power_mw,33.1975
-salu_row,setup_slack_ns,0.004339
-salu_row,synth_cells,19134
+salu_row,power_mw,33.0682
+salu_row,setup_slack_ns,0.009179
+salu_row,synth_cells,18344
 salu_row,timed_endpoints,11150
-salu_row,wire_length_um,147492
+salu_row,wire_length_um,141888
 salu_row_b0,bench_cycles,6693
 salu_row_b0,bench_packets_per_kcycle,1000
 salu_row_b0,bench_window_end_ns,6552.5
