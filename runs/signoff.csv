@@ -36,15 +36,15 @@ salu_row_b0,bench_cycles,6693
 salu_row_b0,bench_packets_per_kcycle,1000
 salu_row_b0,bench_window_end_ns,6552.5
 salu_row_b0,bench_window_start_ns,3542.5
-salu_row_b0,cell_area_um2,2990.15
-salu_row_b0,core_area_um2,10668.4
-salu_row_b0,die_area_um2,10771.9
+salu_row_b0,cell_area_um2,2919.24
+salu_row_b0,core_area_um2,10461.2
+salu_row_b0,die_area_um2,10564.8
 salu_row_b0,excepted_endpoints,0
 salu_row_b0,exceptions,2
-salu_row_b0,hold_slack_ns,0.001289
+salu_row_b0,hold_slack_ns,0.000208
 salu_row_b0,period_ns,1
-salu_row_b0,power_mw,33.2115
-salu_row_b0,setup_slack_ns,0.007091
-salu_row_b0,synth_cells,19134
+salu_row_b0,power_mw,33.0877
+salu_row_b0,setup_slack_ns,0.0094
+salu_row_b0,synth_cells,18344
 salu_row_b0,timed_endpoints,11150
-salu_row_b0,wire_length_um,147843
+salu_row_b0,wire_length_um,142663
