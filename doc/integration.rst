@@ -316,11 +316,11 @@ place, the cells added, resized, moved or removed are at most 3% of the A0
 standard cells (taps and fill aside), and setup slack is not negative at SS,
 TT and FF.
 
-The slice's B0 ECO (*Run record: fifth pass*, section 3) changed 539 of its
-23,234 cells (2.32%): 90 transition buffers, 445 hold buffers and 4 resized
-cells, none moved. After it the slice has +7.1 ps of setup at SS, +1.3 ps of
-hold at FF with 10 ps of uncertainty, and 72.6 ps of worst data transition
-at SS, in its whole B0 sign-off run. The top's B0 ECO was tried on four
+The slice's B0 ECO (*Run record: thirteenth pass*, section 3) changed 667 of
+its 22,315 cells (2.99%): 93 transition buffers, 572 hold buffers and 2
+resized cells, none moved. After it the slice has +9.4 ps of setup at SS,
++0.2 ps of hold at FF with 10 ps of uncertainty, and 71.2 ps of worst data
+transition at SS, in its whole B0 sign-off run. The top's B0 ECO was tried on four
 A0 finals and needed 12.12%, 10.14%, 9.91% and, on an A0 build repaired
 to 70 ps, 5.70% of the cells; each stopped at the 3% bound, so the top has
 no B0 build (*Run record: eleventh pass*, section 2; *Run record: twelfth

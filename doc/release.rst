@@ -56,7 +56,7 @@ attempts, its B0 after three.
 ==========
 
 ``make salu_row-final views salu-final`` builds both levels from a clean
-checkout (about an hour for the slice, two for the top), ``make b0-salu_row``
+checkout of ``v1.0`` (about an hour for the slice, two for the top), ``make b0-salu_row``
 the slice's B0 and its views, ``make handoff`` the views of what is built,
 and ``make signoff`` both levels' sign-off runs and the own checks. The
 top's B0 target (``make b0-salu``) stops at its 3% bound (FLW-0215), so
@@ -65,3 +65,25 @@ handoff-B0-salu_row`` builds the rest. The build of this release was not
 repeated from a fresh clone: the top's stages up to its route were rebuilt
 from its floorplan in the tenth pass and reproduced their figures, and its
 ECO and final stage were built in the eleventh.
+
+4 Faults found after the release
+================================
+
+The RTL of this release has two faults, and its top's IR-drop check used
+the bump model of the first floorplan. They are listed in the following
+table with the commits on ``main`` that mend them. Both levels were rebuilt
+there after the tag, and none of those builds is released.
+
+==========================================================  ======================
+Fault in release 1.0                                        Mended in
+==========================================================  ======================
+A core reset does not clear requests and maintenance        ``d2c136a``, ``e495db5``
+operations in flight: an update is lost across a reset of
+one or two edges, a sweep clear meets a request on a bank,
+and ``out_valid`` is high in a reset
+A realigning request every four cycles stops the sweep      ``d2c136a``
+and fails bank reads
+The top's feed points end 50 um short of the east edge,     ``d053760``
+so its recorded drop (2.48% on VSS) is not that of the
+delivered package
+==========================================================  ======================
