@@ -740,10 +740,10 @@ logic of ``access_armed``                      still high. A frame is accepted o
 =============================================  ==================================================
 
 Three mutants of ``read_open`` in ``salu_row_maintenance`` (stuck at 1) survived
-the bench on the RTL before the third change of section 1.2. They differed from
+the bench on the RTL before the last two changes of section 1.2. They differed from
 the design only by a stale ``cfg_rvalid`` pulse after a core reset that met a
 bank read in flight. The slice's port reset now clears the maintenance lane's
 valid bits one edge before its registered copy clears ``read_open`` and the
-pending read, so no bank read is in flight when ``read_open`` falls. These
-mutants are therefore expected to be equivalent, which the next mutation check
-is to confirm.
+pending read, so no bank read is in flight when ``read_open`` falls. They
+survive the bench on the mended RTL as well. Their equivalence is argued here
+and has not been proved.

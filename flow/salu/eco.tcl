@@ -17,12 +17,13 @@ set eco_setup_repair        1
 set eco_setup_repair_margin 5
 
 # B0 may change at most 3% of the cells. The A0 ECO in the build chain is
-# bound by no such rule; it is given 12% so that a larger first repair on
+# bound by no such rule; it is given 20% so that a larger first repair on
 # the extracted wires still ends in a database, with its count in its
 # report (9.70% with the sizing of long nets below, before the hold margin
-# of the input port registers).
+# of the input port registers; 16.00% on the route of the mended RTL, whose
+# hash cycle missed by 188 ps there).
 set eco_revision [expr {[info exists env(SALU_REVISION)] ? $env(SALU_REVISION) : "A0"}]
-set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 12.0}]
+set eco_change_limit [expr {$eco_revision eq "B0" ? 3.0 : 20.0}]
 
 # Input port registers
 # Hold at the registers of the pass-through and request inputs lost about
