@@ -162,7 +162,8 @@ scan stitching with its constraint, macro and supply checks, `signoff run
 on the stitched slice, the four-state simulation of the RTL, and every own
 check on its failing case in `tests/cases/` (turned SRAM, top outline of 1.39
 to 1 with a 16 um channel, slice without cells, ring stop without reset,
-layout over its targets), each of which must fail there. It ends with a line `N passed, N failed` and takes about 18 minutes on an idle machine (25 beside a detailed route).
+layout over its targets, the first floorplan's bump model), each of which
+must fail there. It ends with a line `N passed, N failed` and takes about 18 minutes on an idle machine (25 beside a detailed route).
 
 ## Building
 
@@ -179,6 +180,7 @@ inputs changes.
 | `make b0`             | Revision B0 of both levels as an ECO on the A0 final databases, into `build/b0`; `make b0-salu_row` for the slice and its B0 views alone |
 | `make eco-limits`     | The B0 change limits of each level: frozen registers and SRAMs, cells changed against 3%, setup at every corner |
 | `make handoff`        | GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and SDC of both revisions and levels, with a manifest; `make handoff-check` loads them back |
+| `make bumps`          | The top's package model from its floorplan (`build/salu/bumps.toml`), of which `signoff/salu.power.toml` is the committed copy; `make power-sources` compares the two |
 | `make b0-margin`      | Pins between the B0 and A0 transition limits and hold endpoints that B0 would break, by level, mode and corner |
 | `make signoff`        | Both levels to GDS, `signoff run` at each level, then the own checks: flat timing, four-state simulation of RTL and gates, layout targets, floorplan targets, scan shift simulation |
 | `make checks`         | The own checks alone, on the finished levels                     |
