@@ -13,8 +13,9 @@ The stage sits between the match unit on its north edge and the next stage of
 the pipe. The pass-through bus and the ring enter on the west edge and leave on
 the east edge, so a row of stages abuts west to east with the ring and the bus
 running straight through. The scan ports are on the south edge, at the foot of
-the middle channel. The die is 435.024 x 270.0 um (1.61 to 1), and the slice
-95.904 x 112.32 um. The places of the eight slices are given in the
+the middle channel. The die is 435.024 x 265.68 um (1.64 to 1), and the slice
+95.904 x 110.16 um, on the mended RTL (435.024 x 270.0 and 95.904 x
+112.32 um in release 1.0). The places of the eight slices are given in the
 *Specification*, section 6.1.
 
 The stage is handed off as a hardened block in two revisions, A0 and B0. B0 is
@@ -266,6 +267,15 @@ slice at 4 mW each make about 1.6 W/mm2 over the slices, which is the densest
 part of the block. The power of the top was 298 mW in the sign-off run of the
 build of commit ``c0aa446`` (*Run record: third pass to GDS*, section 3), and
 that of each revision handed off is to be filled from its own sign-off run.
+
+With the feed points of the final floorplan (``signoff/salu.power.toml``,
+the output of ``make bumps``), the top's static drop was 1.62% on VSS and
+1.24% on VDD at 309.7 mW. That figure comes from the power and IR checks
+alone, run on the routed top of the mended RTL before its ECO stage, with
+each slice given the 33.07 mW of its own sign-off run (*Run record:
+thirteenth pass*, section 5). The 2.48% recorded before had been computed
+on the first floorplan's feed points, whose last columns stand 50 um short
+of the east edge.
 
 9 Register ring
 ===============

@@ -446,8 +446,9 @@ ring reset is never taken for the new access.
 6.1 Outline
 -----------
 
-The die is a rectangle of 435.02 x 270.00 um (1.61 to 1, 117,457 um2), set by
-the slices and the strips and channels between them. The slices stand in two
+The die is a rectangle of 435.02 x 265.68 um (1.64 to 1, 115,577 um2) on the
+slice of the mended RTL, set by the slices and the strips and channels
+between them (435.02 x 270.00 um on the taller slice of the RTL before). The slices stand in two
 rows of four. The regions are listed in the following table.
 
 ==================  ===================  ===================================================
@@ -455,7 +456,7 @@ Region              Size                 Contents
 ==================  ===================  ===================================================
 North strip         435 x 30.24 um       Input registers, hash unit, result collector,
                                          configuration agent, ring stop
-Slice               95.904 x 112.32 um   Slice master, all pins on its channel side
+Slice               95.904 x 110.16 um   Slice master, all pins on its channel side
 Central channel     10.8 um high         Both ``salu_min4``, request repeaters
 Vertical channels   11.66 um wide (3)    Clock branches, pass-through and request repeaters
 West, east strips   8.21 um wide         Pass-through registers, ring pins
@@ -482,9 +483,10 @@ channel.
 6.2 Slice
 ---------
 
-The slice is 95.904 x 112.32 um (10,772 um2): the two stacks and a logic
+The slice is 95.904 x 110.16 um (10,565 um2): the two stacks and a logic
 column of 62.3 um across, and the height that the cell area after the tree
-needs at 54% utilization. An earlier outline of 88.128 x 123.12 um, with a
+needs at 54% utilization (112.32 um on the larger netlist of the RTL before
+the reset mend). An earlier outline of 88.128 x 123.12 um, with a
 54.6 um column, gave a top of 1.39 to 1. The four SRAMs (16.72 x 42 um each)
 stand in two stacks flush with the north edge, banks 0 and 1 on the west edge and banks 2 and 3 on the east edge, with a
 2.16 um gap between the two SRAMs of a stack. Each SRAM faces its pins into the

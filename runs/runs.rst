@@ -88,6 +88,9 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 71  722f2ed   salu        final     -43.3       -2815.0     +0.7    2475      0     6631.5      ``twelfth_pass.rst``
 72  \-        salu        grt       -84.7       -6549.4     +10.1   2121      \-    6187.8      ``twelfth_pass.rst``
 73  722f2ed   salu        b0        \-          \-          \-      \-        \-    \-          ``twelfth_pass.rst``
+74  d2c136a   salu_row    final     +9.8        0           +5.4    0         0     2870.0      ``thirteenth_pass.rst``
+75  d2c136a   salu_row    b0        +10.1       0           +0.6    0         0     2919.2      ``thirteenth_pass.rst``
+76  e495db5   salu        grt       -209.0      -22450.4    +10.1   3717      \-    7144.2      ``thirteenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -224,3 +227,10 @@ with the junction change alone, built to its global route in a scratch
 worktree, with its global route's figures (hold at FF). Run 73 is the
 top's B0 ECO on the final of run 71, stopped by its bound (9.91% of the
 cells) before its route.
+
+Runs 74 to 76 are the thirteenth pass (``thirteenth_pass.rst``), all built
+from synthesis on the mended RTL in an empty build folder. Run 74 is the
+slice and run 75 its B0 ECO, each with the figures of its final stage's
+report (hold at FF; both passed their whole sign-off runs). Run 76 is the
+top, with the figures of its global route (hold at FF); it reached its
+detailed route, and its ECO stage had not ended when the pass ended.

@@ -137,3 +137,43 @@ The ECO stage on the route's extraction first stopped at its own bound of
 drivers), with the hash cycle at -188.2 ps on that extraction. The bound
 only keeps a runaway repair from ending in a database, so commit
 ``5becd08`` raised it to 20% and the stage was run again.
+When this pass ended, that second ECO stage was in the first optimization
+iteration of its detailed route (32,738 markers after the rerouting of
+every signal net from one new global route), so the top has no final
+build of the mended RTL. No whole sign-off run, flat timing, B0 attempt,
+hand-off view or layout target was run on it. Its figures in the README
+remain those of run 71 (RTL before the mend), marked as such.
+
+5 IR drop on the final floorplan's bumps
+========================================
+
+The power and IR checks were run alone (``--only power,ir``) on the route
+database of run 76 (``5_2_route.odb``) in a scratch configuration, not
+committed. A partial run counts no power for the slices (the note "the
+power of salu_row is only what Liberty and power.macro_mw state" and
+45.2 mW in all), so that configuration gives each slice the 33.068 mW of
+its own whole run (``macro_mw.salu_row``):
+
+=====================================  ==================  ====================
+Figure                                 Run 71 (old bumps)  Run 76 route (new)
+=====================================  ==================  ====================
+Power at TT on the workload            301.5 mW            309.7 mW
+Drop on VSS                            2.48%               1.62% (at ``u_row0``)
+Drop on VDD                            \-                  1.24% (at ``u_row7``)
+Feed points, VDD and VSS               720, 630            810, 720
+=====================================  ==================  ====================
+
+The route database lacks the ECO's buffers, and the whole run's own
+power figure for the slices was not used, so the figure stands in for the
+whole run's until a final of the mended RTL is signed off.
+
+6 Not run
+=========
+
+* The top's ECO and final stage on the mended RTL (still routing), and with
+  them its whole sign-off run, flat timing, four-state gate runs, scan shift
+  simulation, layout targets, B0 margins, B0 attempt and hand-off views.
+* ``--release`` runs of the slice and its hand-off views on these builds.
+* Better tests for the surviving mutants of the maintenance lane that CI
+  reported (``signoff/pending``, item ``bench_mutants``). Both levels pass
+  their mutant bars.

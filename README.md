@@ -12,135 +12,111 @@ configuration ring at 200 MHz.
 The design has two levels: the row slice `salu_row` (four 256x64 SRAMs), hardened
 once and placed eight times, and the top `salu`.
 
-![Routed slice: the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
+![Routed slice of the mended RTL (d2c136a): the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top: the final build of commit 722f2ed on the 435 x 270 um outline](runs/salu_routed.png)
+![Routed top: the final build of commit 722f2ed (RTL before the mend) on the 435 x 270 um outline](runs/salu_routed.png)
 
 ## Status
 
+The design is **not signed off**. The slice is, in both revisions, on the
+mended RTL: its A0 build (RTL of commit `d2c136a`) and its B0 ECO each give
+**SIGNOFF PASS** in whole sign-off runs with `--record` on the files of
+commit `b21630f` (`runs/salu_row_signoff.txt`,
+`runs/salu_row_b0_signoff.txt`, `runs/thirteenth_pass.rst`). The top is
+not: it was rebuilt from synthesis on the mended RTL (commit `e495db5`,
+run 76) through its detailed route, and its ECO stage was
+still running when this pass ended, so it has no final build, whole
+sign-off run or B0 attempt on the mended RTL. Its global route missed
+setup at SS by 209.0 ps on the hash cycle (`key_mask` to
+`u_hash.crc_value`), whose fresh placement spread the hash logic (-224.0 ps
+with ideal clocks, against -45.3 ps for the placement that the builds since
+the tenth pass reused). The top's column below therefore still gives the
+whole sign-off run of the final build of commit `722f2ed` (run 71, RTL
+before the mend): SIGNOFF OPEN on setup at SS and data transition
+(`signoff/pending`), with every other check passing there
+(`runs/salu_signoff.txt`, `runs/twelfth_pass.rst`).
+
 Release 1.0 (tag `v1.0`, *Stateful ALU Stage: Release 1.0* in `doc/`)
-hands off the slice in both revisions and the top in A0, and lists what the
-top misses.
+hands off the slice in both revisions and the top in A0, all built from
+the RTL before the mend; its note lists the faults that the later commits
+mend. The builds of this pass have no release: no `--release` run was
+made on them and their hand-off views were not rebuilt.
 
-The design is **not signed off**. The slice is, in both revisions: its A0
-build (RTL of commit `d0f0253`) and its B0 ECO each give **SIGNOFF PASS**
-in whole sign-off runs with `--record` and with `--release` on the files
-of commit `e279abd` (`runs/salu_row_signoff.txt`,
-`runs/salu_row_b0_signoff.txt`). The top is
-not: its whole sign-off run on the final build of commit `722f2ed` (run 71)
-gives SIGNOFF OPEN, open on setup at SS and data transition
-(`signoff/pending`), with every other check passing there, hold, clocks,
-routing, DRC, LVS, grid, IR drop, gate-level runs, equivalence, coverage and
-mutants among them (`runs/salu_signoff.txt`, `runs/twelfth_pass.rst`). The
-top's B0 is not built: its ECO needed 5.70% of the cells at best against the
-3% that B0 allows. Release 1.0 hands off the top built on the chain of `0092620`; the
-builds and figures below are those of the later commit `722f2ed`, which
-has no release.
+The RTL is frozen at commit `f5a215e` with four changes since, listed with
+their reasons in the *Specification*, section 1.2: two that touch an
+assertion only (`c413e05`, `d0f0253`), and `d2c136a` and `e495db5`, which
+make a core reset of any length clear every request and maintenance
+operation in flight and hold `out_valid` low through it, and let a
+realigning request cancel only the maintenance operations whose writes
+would meet its reads, so that maintenance goes on however often requests
+realign. The bench runs `reset_in_flight` and `realign_maintenance` fail
+on the RTL before the mend and pass after it. The top's IR-drop check now
+reads its feed points from `signoff/salu.power.toml`, the output of `make
+bumps` on the final floorplan (45 VDD and 40 VSS bumps; the first
+floorplan's 40 and 35 had been used until then), checked by `make
+power-sources`.
 
-The top's final build comes from its floorplan, placement, clock tree and
-routes as in the seventh pass, then the ECO stage on the route's
-extraction. That ECO gives the buffers that its repair adds, and the
-planned pass-through repeaters, at least `BUFx6f` on nets of 40 um (their
-new nets are timed on the library's wire load, and `BUFx2` on 60 to 100 um
-segments had missed the limit at the driver); it aims its hold repair
-10 ps higher at the input port registers, which lost about 9 ps between
-its figures and sign-off; and in A0 it takes delay buffers out of the
-chain in front of each clock gate copy whose registers read more than
-10 ps after the registers' mean on the route's extraction (commit
-`0092620`). The last change cured a port-skew miss of the chain of
-`d499f84`, whose whole sign-off run failed its clocks check at 52.6 ps
-(limit 50) on `req_instr[30]_reg`, a register of the request gate's copy 9
-behind seven delay buffers; that register now reads 555.9 ps at SS against
-580.3 ps, and the port skew is 46.6 ps.
+The top's IR drop on the final floorplan's bumps was 1.62% on VSS (1.24%
+on VDD) at 309.7 mW, from the power and IR checks alone on the route of run
+76 with each slice given its own run's power (`runs/thirteenth_pass.rst`,
+section 5); the 2.48% of run 71 came from the first floorplan's bumps.
 
-Commit `722f2ed` takes the top's clock out of the central channel, where
-the global route counts most of its M6 overflow and had routed the clock
-junction's net 346 um long for its 108 um: the slices' branches now run
-from a junction below the root along the north strip and down their
-groups' vertical channels, and chains to the side strips along the north
-strip and down the strips. The slices' clock pins read on the route what
-the estimate gave them (240.0 against 238.2 ps; 360.7 ps before), the
-delay that the balance had put in front of both the slices and the top's
-registers is gone, and the mean clock arrival at the top's registers at SS
-is 449.9 ps in sign-off (525.9 ps), the specification's figure of about
-450 ps. The same build gained 23 ps of setup and moved the levels' clock
-offset at FF in flat timing from 47.0 to 5.2 ps.
+Setup and transition at the top were missed after five attempts before
+this pass (`signoff/pending`, `runs/seventh_pass.rst` to
+`runs/twelfth_pass.rst`): best -43.3 ps at SS and 275 pins over 100 ps.
+What limits them is the floorplan's routing: every request and result net
+crosses a north-row slice, about 115 um where no buffer can stand, on
+minimum-width M6 and M7. The top's B0 ECO was tried on four A0 finals of
+the RTL before the mend and needed 5.70% of the cells at best against the
+3% that B0 allows, so the top has no B0 build.
 
-Setup and transition at the top have been missed after several different
-attempts: repair on the route's extraction (seventh pass), planned drop and
-rise buffers across the north row (ninth pass), the sizing of the ECO's
-buffers by length (tenth pass) and the late gate copies' delay buffers
-taken out (eleventh pass) and the clock's branches moved out of the central
-channel (twelfth pass). The best figures are setup -43.3 ps at SS, on the
-final of `722f2ed`, and 275 pins over 100 ps, on the final of `d499f84`
-(283 on that of `722f2ed`); each repair and route of the whole top moves
-them by about 15 ps and 20 to 90 pins. What limits
-them is the floorplan's routing: every request and result net crosses a
-north-row slice, about 115 um where no buffer can stand, on minimum-width
-M6 and M7 (the top's signals keep to M1 to M7), so a request passes about
-20 repair buffers and 750 ps across the die, and a segment of that length
-misses 100 ps at SS through its wire whatever drives it. A 0.16 um M7 rule
-halves that (median 117.5 to 61.2 ps on a probe of the ninth pass's drops)
-but has room for only about three quarters of a column's drop and rise
-nets. The worst transition pins are the pass-through bus's planned
-repeaters at the ends of segments of about 107 um across a slice (233.5 ps
-at SS).
+The slice's figures come from its whole sign-off runs of this pass, the
+top's from run 71's whole run and own checks (`runs/twelfth_pass.rst`,
+sections 5 and 6), except the IR drop.
 
-The top's B0 ECO was tried on four A0 finals: those of `d562c30`,
-`d499f84` and `722f2ed`, repaired to 90 ps (12.12%, 10.14% and 9.91% of
-the cells), and an A0 build repaired to 70 ps with 5 ps more hold margin
-(5.70%), which cost A0 36 ps of setup and 109 more pins over 100 ps. Each
-stopped at the 3% bound, so the top has no B0 build and the chain keeps
-the A0 repair at 90 ps.
-
-The RTL is frozen at commit `f5a215e` (*Specification*, section 1.2), with
-two assertion-only changes since (commits `c413e05` and `d0f0253`).
-
-The slice's figures come from its whole sign-off runs (equal to those
-recorded since the fifth pass), the top's from its whole sign-off run on
-the final build of `722f2ed` (`runs/twelfth_pass.rst`, section 5), with
-the cell counts, layout targets, B0 margins and flat figures from the own
-checks on those builds (section 6).
-
-| Target (specification)                        | Limit            | Slice, A0                    | Slice, B0                    | Top, A0 (722f2ed)                  | State  |
+| Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (722f2ed, run 71)          | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
-| Die area                                      | 11,000 / 120,000 um2 | 10,772 um2               | 10,772 um2                   | 117,456 um2 (1.61 to 1)            | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +4.3 ps                      | +7.1 ps                      | -43.3 ps (214 endpoints)           | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +22.0, +11.4, +5.8 ps        | +18.8, +7.5, +1.3 ps (10 ps uncertainty) | +15.5, +8.4, +0.7 ps   | met    |
-| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 90.6 ps, no pin over         | 72.6 ps, no pin over         | 283 pins over at SS, 233.5 ps      | open (top) |
-| Clock transition                              | 60 ps            | 29.4 ps                      | 29.5 ps                      | 39.9 ps at the register pins       | met    |
-| Port registers from the mean clock arrival    | 50 ps            | 6.5 ps                       | 6.3 ps                       | 33.6 ps                            | met    |
+| Die area                                      | 11,000 / 120,000 um2 | 10,565 um2               | 10,565 um2                   | 117,456 um2 (1.61 to 1); 115,577 um2 (1.64 to 1) on the mended RTL | met    |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.2 ps                      | +9.4 ps                      | -43.3 ps (214 endpoints)           | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +21.4, +10.9, +4.1 ps        | +21.7, +6.8, +0.2 ps (10 ps uncertainty) | +15.5, +8.4, +0.7 ps   | met    |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 88.9 ps, no pin over         | 71.2 ps, no pin over         | 283 pins over at SS, 233.5 ps      | open (top) |
+| Clock transition                              | 60 ps            | 26.0 ps                      | 26.0 ps                      | 39.9 ps at the register pins       | met    |
+| Port registers from the mean clock arrival    | 50 ps            | 8.3 ps                       | 8.5 ps                       | 33.6 ps                            | met    |
 | Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.9 ps, 441.4 to 446.0 ps        | met    |
-| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.22%                    | 0.22%                        | 2.48% (VSS)                        | met    |
+| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.24%                    | 0.24%                        | 2.48% (VSS) on the first floorplan's bumps; 1.62% (VSS) on the final floorplan's, route of run 76 | met    |
 | DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
-| B0 change                                     | 3% of the cells  | \-                           | 2.32%                        | 5.70% at best, not built           | open (top) |
+| B0 change                                     | 3% of the cells  | \-                           | 2.99%                        | 5.70% at best, not built           | open (top) |
 | Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 11.7 ps SS, 5.2 ps FF              | met    |
-| Slice utilization                             | 54%              | 54.3%                        | \-                           | \-                                 | met    |
+| Slice utilization                             | 54%              | 54.6%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | 0.9%                         | \-                           | 16.5%                              | met    |
-| Hold buffers                                  | 8% of cell area  | 3.44% (1,392 buffers)        | \-                           | 4.03% (2,686 buffers)              | met    |
+| SLVT share                                    | 28% of cells     | not run (0.9% before)        | \-                           | 16.5%                              | met    |
+| Hold buffers                                  | 8% of cell area  | not run (3.44% before)       | \-                           | 4.03% (2,686 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
-| Mutants caught                                | 85%, 70% control | 93.3%, 100%                  | 93.3%, 100%                  | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 23,234 | 23,769               | 52,207 (31,620 buffers and inverters); 238,079 in all | over |
+| Mutants caught                                | 85%, 70% control | 90%, 90%                     | 90%, 90%                     | 100%, 90%                          | met    |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 22,315 | 22,980               | 52,207 (31,620 buffers and inverters); 238,079 in all | over |
 
-Closed: the slice on the RTL of `d0f0253` (A0 SIGNOFF PASS, also with
-`--release`); the slice's revision B0 (ECO within 3%, its limit check,
-SIGNOFF PASS, also with `--release`); the hand-off views of the slice in
-both revisions and of the top in A0, with their load check; the floorplan
-check of the top's outline; the top's routing after its ECO; the top's
-hold, clocks (port skew among them), DRC, LVS, grid, IR drop, gate-level
-runs, equivalence, coverage and mutants in its whole sign-off run; the
-top's clock insertion at SS (449.9 ps) and the levels' clock offset and
-hold in flat timing; the ECO stage in the chain; release 1.0 with the
-top's misses listed; CI.
+Closed: the reset and realignment faults of the RTL (commits `d2c136a`
+and `e495db5`, with the bench runs `reset_in_flight` and
+`realign_maintenance`, which fail on the RTL before); the top's bump model
+taken from the final floorplan, with its check; the slice on the mended RTL
+(A0 SIGNOFF PASS); its revision B0 (ECO within 3% at 2.99%, its limit
+check, SIGNOFF PASS); the floorplan check of the top's new outline; the
+ECO stage in the chain; release 1.0 with its faults listed; CI. Closed on
+the top of run 71 (RTL before the mend): routing, hold, clocks (port skew
+among them), DRC, LVS, grid, gate-level runs, equivalence and the levels'
+clock offset and hold in flat timing.
 
-Open: the top's A0 sign-off on setup (-43.3 ps at SS, its best) and
-data transition (283 pins over 100 ps at SS, best 275), both missed after
-several attempts and limited by the floorplan's routing across the
-slices; the top's B0 (5.70% of the cells at best against 3%, missed after
-four attempts) and with it the top's B0 views; flat timing at SS (setup
--45.1 ps, the conservative-update loop -30.5 ps); the cell count (11,931
-transition and 7,623 placement repair buffers at the top).
+Open: the top on the mended RTL, whose ECO stage had not ended (no final
+build, whole sign-off run, B0 attempt, own checks or hand-off views; its
+global route missed setup by 209.0 ps on the hash cycle); the top's A0
+sign-off on setup (-43.3 ps at SS at best) and data transition (275 pins
+over 100 ps at best), missed after five and four attempts and limited by
+the floorplan's routing across the slices; the top's B0 (5.70% of the
+cells at best against 3%, four attempts); flat timing at SS on run 71
+(setup -45.1 ps, the conservative-update loop -30.5 ps); the cell count;
+the whole run's IR figure on the new bumps (1.62% from a partial run);
+`--release` runs and hand-off views of the slice's new builds; better tests
+for the maintenance lane's surviving mutants (`signoff/pending`).
 
 ## Required tools
 
