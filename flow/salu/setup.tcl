@@ -45,7 +45,7 @@ set slice_columns {
 set passthru_west_cells {u_passthru.pt_west_* u_passthru.u_west_gate.*}
 set passthru_east_cells {pt_out_*_reg u_passthru.pt_east_* u_passthru.u_east_gate.*}
 set min4_cells          {{u_min4_a.*} {u_min4_b.*}}
-set north_registers     {u_hash.* u_ingress.* u_collect.* key_mask* index_sel* out_*_reg}
+set north_registers     {u_hash.* u_ingress.* sample_key* u_collect.* key_mask* index_sel* out_*_reg}
 
 # The input, CRC and result registers are held in the north strip during
 # global placement, so that the hash logic between them stays there too.
@@ -57,10 +57,59 @@ set repeater_nets {u_passthru.pt_west_data* u_passthru.pt_east_load}
 set repeater_cell     BUFx4f_ASAP7_75t_L
 set repeater_inverter INVx4_ASAP7_75t_L
 
+# The hash unit's registers are put in order across the middle of the strip
+# before the anchoring packs them into rows: the sample and mask registers of
+# each key bit side by side, key bits 0 to 127 west of the CRC and select
+# registers and bits 128 to 255 east of them. Each CRC bit is the parity of
+# about half the masked key bits, so its tree spans every key register, and
+# the hash cycle's wires are as long as the key registers are spread. Left
+# at the first placement's x, the key registers spread over 430 um of the
+# strip (the sample registers were not anchored at all), the hash gates with
+# them, and the cycle missed by 224 ps at placement with ideal clocks (run
+# of commit e495db5); its copies were 45 ps short where the first placement
+# happened to keep them together.
+set hash_width 160.0
+
+proc order_hash_registers {} {
+    global hash_width
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [expr {([um [$core xMin]] + [um [$core xMax]] - $hash_width) / 2}]
+    set names {}
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "sample_key\\\[$bit\\\]_reg" "key_mask\\\[$bit\\\]_reg"
+    }
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "u_hash.crc_value\\\[$bit\\\]_reg"
+    }
+    for {set row 0} {$row < 8} {incr row} {
+        for {set bit 0} {$bit < 4} {incr bit} {
+            lappend names "u_hash.g_row\\\[$row\\\].select\\\[$bit\\\]_reg"
+        }
+    }
+    for {set bit 128} {$bit < 256} {incr bit} {
+        lappend names "sample_key\\\[$bit\\\]_reg" "key_mask\\\[$bit\\\]_reg"
+    }
+    set step [expr {$hash_width / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 146 "no hash register $name"
+        }
+        set y [lindex [$inst getLocation] 1]
+        $inst setLocation [dbu [expr {$x0 + $index * $step}]] $y
+        incr index
+    }
+    utl::info FLW 147 [format "%d hash registers ordered over %.2f to %.2f um" \
+        $index $x0 [expr {$x0 + $hash_width}]]
+}
+
 proc anchors {} {
     global north_registers slice_halo
     anchor_passthru
     plan_repeaters
+    order_hash_registers
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set slices_top 0
