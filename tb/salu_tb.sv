@@ -2992,6 +2992,141 @@ module salu_tb;
     idle(8);
   endtask
 
+  // Issues a request to be sampled at the given edge. Call it just after a rising edge.
+  task automatic issue_at(longint at, request_t r);
+    if (at < cycle + 2)
+      error($sformatf("bench: request for edge %0d issued at edge %0d", at, cycle));
+    idle(int'(at - cycle - 2));
+    issue(r);
+  endtask
+
+  // Thread of the slot at the given edge if no request is accepted before it
+  function automatic logic slot_at(longint at);
+    return model.owner ^ logic'((at - cycle) % 2);
+  endfunction
+
+  // Without traffic a row's pass ends 1,028 cycles after the row answers its CONTROL write. The
+  // rows are started one after another, so that each row's STATE can be read as soon as that
+  // time has passed since its own write returned.
+  localparam int PASS_CYCLES = 1028;
+
+  task automatic idle_pass_time();
+    logic [63:0] value;
+    longint      written [ROWS];
+    for (int r = 0; r < ROWS; r++) begin
+      ring_write(row_address(r, ROW_CONTROL), {55'h0, 1'b1, 3'h0, model.latest().control[r]});
+      written[r] = cycle;
+    end
+    for (int r = 0; r < ROWS && !finished; r++) begin
+      while (cycle < written[r] + PASS_CYCLES && !finished)
+        idle(1);
+      ring_read(row_address(r, ROW_STATE), value);
+      if (value[1:0] != 2'b10)
+        error($sformatf("sweep of row %0d not done %0d cycles after its CONTROL write, with no traffic", r,
+                        cycle - written[r]));
+    end
+  endtask
+
+  // A bank read of thread 0 during a sweep, met by a READ of thread 0 on the same bank that
+  // realigns the slots the given number of cycles after the access starts at the stop, or one
+  // cycle later where that slot is thread 0's. The read reaches the row about 15 cycles after
+  // the start, so offsets of 12 to 19 cycles find it in stage 3, behind a clear of its bank in
+  // stage 5, at one or two of them. The cancelled read must be issued again and answered.
+  task automatic cancelled_read(int offset);
+    logic [255:0] key;
+    logic [15:0]  address;
+    logic [63:0]  value;
+    longint       at;
+    key     = key_for(same_word(0, 0, 30, 0, 0));
+    address = row_address(0, ROW_BANK_BASE + 12'(40 + offset));
+    ring_write(all_rows_address(ROW_CONTROL), 64'h100);
+    fork
+      ring_read(address, value);
+      begin
+        wait (acc_state == PENDING && acc_addr == address);
+        @(posedge clk);
+        at = cycle + offset;
+        if (slot_at(at) == 1'b0)
+          at++;
+        issue_at(at, make_request(0, key, all_rows(OP_READ, 5'd0), '0, 16'd64));
+      end
+    join
+    idle(4);
+  endtask
+
+  // Clears of a pass against realigning packets on their bank, while the other thread's slots
+  // are idle. Thread 1 holds bank 2 in every one of its slots until the other banks are clear,
+  // so that bank 2 is then cleared from word 0 in every slot of thread 1. A packet right after
+  // the clear of word 128 cancels it and the one before. Later a packet on bank 2 in the slot of
+  // word 255 moves that clear two cycles on, so that it is the last one and the only one in
+  // flight, and a packet three cycles after it cancels it from stage 5. The pass must clear the
+  // word again before it reads done.
+  task automatic last_clear_cancelled();
+    logic [255:0] key_hold, key_last;
+    longint       start, last;
+    key_hold = key_for(same_word(1, 0, 40, 0, 3));
+    key_last = key_for(same_word(1, 0, 255, 0, 0));
+    slot_pair(1, key_last, all_rows(OP_WRITE, 5'd0), {4{32'h0000_5a5a}});
+    idle(4);
+
+    pin_stop = 1'b0;
+    fork
+      while (!pin_stop && !finished) begin
+        issue(make_request(1, key_hold, all_rows(OP_READ, 5'd0), '0, 16'd64));
+        idle(1);
+      end
+      begin
+        ring_write(all_rows_address(ROW_CONTROL), 64'h100);
+        start = cycle;
+        while (cycle < start + 1100 && !finished)
+          idle(1);
+        pin_stop = 1'b1;
+      end
+    join
+    last = issued_cycle;
+
+    // Word j is cleared at edge last + 2j + 2, and after the first cancellation at last + 2j + 7
+    issue_at(last + 259, make_request(1, key_hold, all_rows(OP_READ, 5'd0), '0, 16'd64));
+    issue_at(last + 517, make_request(1, key_hold, all_rows(OP_READ, 5'd0), '0, 16'd64));
+    issue_at(last + 522, make_request(1, key_hold, all_rows(OP_READ, 5'd0), '0, 16'd64));
+    wait_sweep(8'hff, 3000);
+    slot_pair(1, key_last, all_rows(OP_READ, 5'd0), '0);
+    idle(8);
+  endtask
+
+  // First ageing steps of thread 1 since the reset, after the cancelled clears above, with every
+  // word of its banks cleared and then left far behind the timestamp. The pass of a bank takes
+  // its words in order from word 0, one every four cycles without traffic, and a cancelled clear
+  // does not move it. About 250 to 400 cycles of ageing must have stepped word 16 of bank 2 and
+  // not yet word 200.
+  task automatic first_age_steps();
+    logic [255:0] key_early, key_late;
+    longint       start, early, late;
+    set_controls({ROWS{5'b0_00_10}}, 1'b0);
+    key_early = key_for(same_word(1, 0, 16, 0, 0));
+    key_late  = key_for(same_word(1, 0, 200, 0, 0));
+    jump(32'h3000_0000);
+    idle(4);
+    set_controls({ROWS{5'b1_00_10}}, 1'b0);
+    start = cycle;
+    while (cycle < start + 200 && !finished)
+      idle(1);
+    set_controls({ROWS{5'b0_00_10}}, 1'b0);
+
+    slot_pair(1, key_early, all_rows(OP_READ, 5'd0), '0);
+    early = issued_cycle;
+    slot_pair(1, key_late, all_rows(OP_READ, 5'd0), '0);
+    late = issued_cycle;
+    idle(10);
+    for (int r = 0; r < ROWS; r++) begin
+      if (row_result(early, r) === 32'h0)
+        error($sformatf("row %0d: word 16 of bank 2 not aged by the first steps of its pass", r));
+      if (row_result(late, r) !== 32'h0)
+        error($sformatf("row %0d: word 200 of bank 2 aged by the first steps of its pass", r));
+    end
+    set_controls('0, 1'b0);
+  endtask
+
   task automatic run_realign_maintenance();
     power_up();
     profile_table[0] = {16'h0000, 16'd0, 16'h0100, 16'd0};
@@ -3001,6 +3136,15 @@ module salu_tb;
     realign_pass(6);
     realign_pass(8);
     realign_pass(0);
+
+    // Pass time without traffic
+    idle_pass_time();
+
+    // Cancellations in chosen stages
+    for (int offset = 12; offset < 20; offset++)
+      cancelled_read(offset);
+    last_clear_cancelled();
+    first_age_steps();
   endtask
 
   // ------------------------------------------------------------------------
