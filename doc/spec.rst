@@ -749,3 +749,14 @@ valid bits one edge before its registered copy clears ``read_open`` and the
 pending read, so no bank read is in flight when ``read_open`` falls. They
 survive the bench on the mended RTL as well. Their equivalence is argued here
 and has not been proved.
+
+One mutant of the slice alone survives for a reason outside the slice: bit 6 of
+the stage-4 rollback word stuck at 1 in ``salu_row_maintenance``. That value
+reaches an ageing pointer only when a packet cancels a maintenance operation in
+stage 4 on its own bank. The operation was issued two slots before the packet,
+in a slot of the packet's thread, so the bank had no write in stage 3 or 5 at
+its issue, and a write of the packet's thread in stage 3 would need two
+accepted requests of one thread on consecutive edges, which the top's slot
+rule never passes to the slices. The slice's prover cannot assume that rule.
+At the top a mutant of the same stage-4 branch (``kind_s4`` in the rollback
+flag) was proved equivalent by the mutation check. The slice's case is argued here and has not been proved.

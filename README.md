@@ -92,7 +92,7 @@ sections 5 and 6), except the IR drop.
 | SLVT share                                    | 28% of cells     | not run (0.9% before)        | \-                           | 16.5%                              | met    |
 | Hold buffers                                  | 8% of cell area  | not run (3.44% before)       | \-                           | 4.03% (2,686 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
-| Mutants caught                                | 85%, 70% control | 90%, 90%                     | 90%, 90%                     | 100%, 90%                          | met    |
+| Mutants caught                                | 85%, 70% control | 90%, 100%                    | 90%, 100%                    | 100%, 90%                          | met    |
 | Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 22,315 | 22,980               | 52,207 (31,620 buffers and inverters); 238,079 in all | over |
 
 Closed: the reset and realignment faults of the RTL (commits `d2c136a`
