@@ -269,13 +269,12 @@ build of commit ``c0aa446`` (*Run record: third pass to GDS*, section 3), and
 that of each revision handed off is to be filled from its own sign-off run.
 
 With the feed points of the final floorplan (``signoff/salu.power.toml``,
-the output of ``make bumps``), the top's static drop was 1.62% on VSS and
-1.24% on VDD at 309.7 mW. That figure comes from the power and IR checks
-alone, run on the routed top of the mended RTL before its ECO stage, with
-each slice given the 33.07 mW of its own sign-off run (*Run record:
-thirteenth pass*, section 5). The 2.48% recorded before had been computed
-on the first floorplan's feed points, whose last columns stand 50 um short
-of the east edge.
+the output of ``make bumps``), the top's static drop was 1.58% on VSS and
+1.24% on VDD in the whole sign-off run of the top's final build of run 77
+(*Run record: fourteenth pass*, section 6), with each slice counted at the
+33.07 mW of its own sign-off run. The 2.48% recorded before had been
+computed on the first floorplan's feed points, whose last columns stand
+50 um short of the east edge.
 
 9 Register ring
 ===============
@@ -330,8 +329,9 @@ The slice's B0 ECO (*Run record: thirteenth pass*, section 3) changed 667 of
 its 22,315 cells (2.99%): 93 transition buffers, 572 hold buffers and 2
 resized cells, none moved. After it the slice has +9.4 ps of setup at SS,
 +0.2 ps of hold at FF with 10 ps of uncertainty, and 71.2 ps of worst data
-transition at SS, in its whole B0 sign-off run. The top's B0 ECO was tried on four
+transition at SS, in its whole B0 sign-off run. The top's B0 ECO was tried on five
 A0 finals and needed 12.12%, 10.14%, 9.91% and, on an A0 build repaired
 to 70 ps, 5.70% of the cells; each stopped at the 3% bound, so the top has
 no B0 build (*Run record: eleventh pass*, section 2; *Run record: twelfth
-pass*, section 7).
+pass*, section 7). On the final of the mended RTL it needed 9.02% (*Run
+record: fourteenth pass*, section 4).

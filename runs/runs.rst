@@ -91,6 +91,8 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 74  d2c136a   salu_row    final     +9.8        0           +5.4    0         0     2870.0      ``thirteenth_pass.rst``
 75  d2c136a   salu_row    b0        +10.1       0           +0.6    0         0     2919.2      ``thirteenth_pass.rst``
 76  e495db5   salu        grt       -209.0      -22450.4    +10.1   3717      \-    7144.2      ``thirteenth_pass.rst``
+77  987d31a   salu        final     -48.8       -1283.0     +3.0    2321      0     6432.4      ``fourteenth_pass.rst``
+78  987d31a   salu        b0        \-          \-          \-      \-        \-    \-          ``fourteenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -234,3 +236,10 @@ slice and run 75 its B0 ECO, each with the figures of its final stage's
 report (hold at FF; both passed their whole sign-off runs). Run 76 is the
 top, with the figures of its global route (hold at FF); it reached its
 detailed route, and its ECO stage had not ended when the pass ended.
+
+Runs 77 and 78 are the fourteenth pass (``fourteenth_pass.rst``). Run 77
+is the top of the mended RTL placed again with the hash registers in
+order and built to its final stage, with the figures of that stage's
+report (hold at FF); its placement was run in a scratch folder and taken
+into the build. Run 78 is the top's B0 ECO on that final, stopped by its
+bound (9.02% of the cells) before its route.

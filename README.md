@@ -14,33 +14,42 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice of the mended RTL (d2c136a): the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top: the final build of commit 722f2ed (RTL before the mend) on the 435 x 270 um outline](runs/salu_routed.png)
+![Routed top of the mended RTL: the final build of run 77 (flow of commit 987d31a, RTL of e495db5) on the 435 x 266 um outline](runs/salu_routed.png)
 
 ## Status
 
 The design is **not signed off**. The slice is, in both revisions, on the
 mended RTL: its A0 build (RTL of commit `d2c136a`) and its B0 ECO each give
-**SIGNOFF PASS** in whole sign-off runs with `--record` on the files of
-commit `b21630f` (`runs/salu_row_signoff.txt`,
-`runs/salu_row_b0_signoff.txt`, `runs/thirteenth_pass.rst`). The top is
-not: it was rebuilt from synthesis on the mended RTL (commit `e495db5`,
-run 76) through its detailed route, and its ECO stage was
-still running when this pass ended, so it has no final build, whole
-sign-off run or B0 attempt on the mended RTL. Its global route missed
-setup at SS by 209.0 ps on the hash cycle (`key_mask` to
-`u_hash.crc_value`), whose fresh placement spread the hash logic (-224.0 ps
-with ideal clocks, against -45.3 ps for the placement that the builds since
-the tenth pass reused). The top's column below therefore still gives the
-whole sign-off run of the final build of commit `722f2ed` (run 71, RTL
-before the mend): SIGNOFF OPEN on setup at SS and data transition
-(`signoff/pending`), with every other check passing there
-(`runs/salu_signoff.txt`, `runs/twelfth_pass.rst`).
+**SIGNOFF PASS** in whole sign-off runs with `--record`
+(`runs/salu_row_signoff.txt`, `runs/salu_row_b0_signoff.txt`,
+`runs/thirteenth_pass.rst`), and again in `--release` runs on the files of
+commit `a6c057d` (29 and 30 checks passed, `runs/fourteenth_pass.rst`).
+Its hand-off views of both revisions were written again from these builds
+and load back (`make handoff-check`, 11 of 11 each).
+
+The top was placed again on the mended RTL with the hash unit's registers
+in order across the middle of the north strip (commit `987d31a`), which
+took the hash cycle from -224.0 ps to off the list of worst paths at
+placement, and built to its final stage (run 77). Its whole sign-off run
+with `--record` (flow of `987d31a`, files of `df38087`) had passed every
+check that had ended when these figures were taken except three: setup at
+SS (-48.8 ps on requests into `u_row5` and `u_row7`, 102 endpoints) with
+hold at FF (-1.5 ps on one scan input path), and data transition (340
+pins over 100 ps at SS, the pass-through bus's planned repeaters, worst
+237.9 ps), and port skew (`pt_out_valid_reg` clocked 52.9 ps after the
+port registers' mean at SS, against 50 ps, one of 1,815). Its DRC check had not ended, so the run has no verdict and no
+record yet. Setup and transition are the two open items of every earlier top build, with
+the figures of run 71 on the RTL before the mend (-43.3 ps, 283 pins); what
+limits them is the floorplan's routing: every request net and every
+pass-through segment crosses a slice, about 107 to 115 um where no buffer
+can stand, on minimum-width M6 and M7. The top's B0 ECO on this final
+needed 9.02% of the cells against the 3% that B0 allows (fifth attempt,
+best 5.70%), so the top has no B0 build.
 
 Release 1.0 (tag `v1.0`, *Stateful ALU Stage: Release 1.0* in `doc/`)
 hands off the slice in both revisions and the top in A0, all built from
 the RTL before the mend; its note lists the faults that the later commits
-mend. The builds of this pass have no release: no `--release` run was
-made on them and their hand-off views were not rebuilt.
+mend. No release has been made of the mended RTL, since the top is open.
 
 The RTL is frozen at commit `f5a215e` with four changes since, listed with
 their reasons in the *Specification*, section 1.2: two that touch an
@@ -48,75 +57,56 @@ assertion only (`c413e05`, `d0f0253`), and `d2c136a` and `e495db5`, which
 make a core reset of any length clear every request and maintenance
 operation in flight and hold `out_valid` low through it, and let a
 realigning request cancel only the maintenance operations whose writes
-would meet its reads, so that maintenance goes on however often requests
-realign. The bench runs `reset_in_flight` and `realign_maintenance` fail
-on the RTL before the mend and pass after it. The top's IR-drop check now
-reads its feed points from `signoff/salu.power.toml`, the output of `make
-bumps` on the final floorplan (45 VDD and 40 VSS bumps; the first
-floorplan's 40 and 35 had been used until then), checked by `make
+would meet its reads. The bench runs `reset_in_flight` and
+`realign_maintenance` fail on the RTL before the mend and pass after it;
+`realign_maintenance` also checks cancelled reads and clears (commit
+`a6c057d`), which the mutation check showed untested before. The top's
+IR-drop check reads its feed points from `signoff/salu.power.toml`, the
+output of `make bumps` on the final floorplan, checked by `make
 power-sources`.
 
-The top's IR drop on the final floorplan's bumps was 1.62% on VSS (1.24%
-on VDD) at 309.7 mW, from the power and IR checks alone on the route of run
-76 with each slice given its own run's power (`runs/thirteenth_pass.rst`,
-section 5); the 2.48% of run 71 came from the first floorplan's bumps.
+The slice's figures come from its whole sign-off runs of the thirteenth
+pass; the top's from the whole run of run 77 as far as it had gone, and
+from the own checks on that final (`runs/fourteenth_pass.rst`).
 
-Setup and transition at the top were missed after five attempts before
-this pass (`signoff/pending`, `runs/seventh_pass.rst` to
-`runs/twelfth_pass.rst`): best -43.3 ps at SS and 275 pins over 100 ps.
-What limits them is the floorplan's routing: every request and result net
-crosses a north-row slice, about 115 um where no buffer can stand, on
-minimum-width M6 and M7. The top's B0 ECO was tried on four A0 finals of
-the RTL before the mend and needed 5.70% of the cells at best against the
-3% that B0 allows, so the top has no B0 build.
-
-The slice's figures come from its whole sign-off runs of this pass, the
-top's from run 71's whole run and own checks (`runs/twelfth_pass.rst`,
-sections 5 and 6), except the IR drop.
-
-| Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (722f2ed, run 71)          | State  |
+| Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (run 77, 987d31a)          | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
-| Die area                                      | 11,000 / 120,000 um2 | 10,565 um2               | 10,565 um2                   | 117,456 um2 (1.61 to 1); 115,577 um2 (1.64 to 1) on the mended RTL | met    |
-| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.2 ps                      | +9.4 ps                      | -43.3 ps (214 endpoints)           | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +21.4, +10.9, +4.1 ps        | +21.7, +6.8, +0.2 ps (10 ps uncertainty) | +15.5, +8.4, +0.7 ps   | met    |
-| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 88.9 ps, no pin over         | 71.2 ps, no pin over         | 283 pins over at SS, 233.5 ps      | open (top) |
-| Clock transition                              | 60 ps            | 26.0 ps                      | 26.0 ps                      | 39.9 ps at the register pins       | met    |
-| Port registers from the mean clock arrival    | 50 ps            | 8.3 ps                       | 8.5 ps                       | 33.6 ps                            | met    |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.9 ps, 441.4 to 446.0 ps        | met    |
-| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.24%                    | 0.24%                        | 2.48% (VSS) on the first floorplan's bumps; 1.62% (VSS) on the final floorplan's, route of run 76 | met    |
-| DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
-| B0 change                                     | 3% of the cells  | \-                           | 2.99%                        | 5.70% at best, not built           | open (top) |
-| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 11.7 ps SS, 5.2 ps FF              | met    |
+| Die area                                      | 11,000 / 120,000 um2 | 10,565 um2               | 10,565 um2                   | 115,577 um2 (1.64 to 1)            | met    |
+| Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.2 ps                      | +9.4 ps                      | -48.8 ps (102 endpoints)           | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +21.4, +10.9, +4.1 ps        | +21.7, +6.8, +0.2 ps (10 ps uncertainty) | -1.5 ps at FF on one endpoint | open (top) |
+| Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 88.9 ps, no pin over         | 71.2 ps, no pin over         | 340 pins over at SS, 237.9 ps      | open (top) |
+| Clock checks (transition, port skew)          | 60 ps, 50 ps     | 26.0 ps, 8.3 ps              | 26.0 ps, 8.5 ps              | port skew 52.9 ps on one register (pt_out_valid_reg) | open (top) |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.7 ps, 452.8 to 462.4 ps (flat) | met    |
+| Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.24%                    | 0.24%                        | 1.58% (VSS), 1.24% (VDD)           | met    |
+| DRC, LVS                                      | clean            | clean                        | clean                        | DRC not ended; LVS clean           | open (top) |
+| B0 change                                     | 3% of the cells  | \-                           | 2.99%                        | 9.02%, not built                   | open (top) |
+| Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 12.7 ps SS, 21.7 ps FF             | met    |
 | Slice utilization                             | 54%              | 54.6%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
-| SLVT share                                    | 28% of cells     | not run (0.9% before)        | \-                           | 16.5%                              | met    |
-| Hold buffers                                  | 8% of cell area  | not run (3.44% before)       | \-                           | 4.03% (2,686 buffers)              | met    |
-| Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | 98.4%, 98.0%                       | met    |
+| SLVT share                                    | 28% of cells     | 0.7%                         | \-                           | 9.6%                               | met    |
+| Hold buffers                                  | 8% of cell area  | 3.48%                        | \-                           | 4.48% (2,891 buffers)              | met    |
+| Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | pass (coverage check)              | met    |
 | Mutants caught                                | 85%, 70% control | 90%, 100%                    | 90%, 100%                    | 100%, 90%                          | met    |
-| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 22,315 | 22,980               | 52,207 (31,620 buffers and inverters); 238,079 in all | over |
+| Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 22,315 | 22,980               | 50,597 (30,088 buffers and inverters); 229,117 in all | over |
 
-Closed: the reset and realignment faults of the RTL (commits `d2c136a`
-and `e495db5`, with the bench runs `reset_in_flight` and
-`realign_maintenance`, which fail on the RTL before); the top's bump model
-taken from the final floorplan, with its check; the slice on the mended RTL
-(A0 SIGNOFF PASS); its revision B0 (ECO within 3% at 2.99%, its limit
-check, SIGNOFF PASS); the floorplan check of the top's new outline; the
-ECO stage in the chain; release 1.0 with its faults listed; CI. Closed on
-the top of run 71 (RTL before the mend): routing, hold, clocks (port skew
-among them), DRC, LVS, grid, gate-level runs, equivalence and the levels'
-clock offset and hold in flat timing.
+Closed: the reset and realignment faults of the RTL (`d2c136a`,
+`e495db5`) with their bench runs; better tests for the maintenance lane's
+surviving mutants (`a6c057d`); the top's bump model from the final
+floorplan, with its check; the slice on the mended RTL in A0 and B0
+(SIGNOFF PASS, also with `--release`) and its hand-off views; the top's
+hash cycle at placement; the top of the mended RTL built to its final
+stage, with IR drop (1.58%), LVS, equivalence, gate-level runs,
+coverage, mutants, routing and grid passing in its whole run; scan shift
+simulation, four-state gate runs and layout targets on that final; CI.
 
-Open: the top on the mended RTL, whose ECO stage had not ended (no final
-build, whole sign-off run, B0 attempt, own checks or hand-off views; its
-global route missed setup by 209.0 ps on the hash cycle); the top's A0
-sign-off on setup (-43.3 ps at SS at best) and data transition (275 pins
-over 100 ps at best), missed after five and four attempts and limited by
-the floorplan's routing across the slices; the top's B0 (5.70% of the
-cells at best against 3%, four attempts); flat timing at SS on run 71
-(setup -45.1 ps, the conservative-update loop -30.5 ps); the cell count;
-the whole run's IR figure on the new bumps (1.62% from a partial run);
-`--release` runs and hand-off views of the slice's new builds; better tests
-for the maintenance lane's surviving mutants (`signoff/pending`).
+Open: the top's A0 sign-off on setup (-48.8 ps at SS), hold (-1.5 ps at
+FF on one endpoint), data transition (340 pins over 100 ps) and port skew
+(52.9 ps on `pt_out_valid_reg`), and its
+whole run's DRC check and verdict, which had not ended; flat timing on
+that final (setup -44.3 ps and the loop -35.9 ps at SS, hold -5.1 ps at
+FF from the top into the slices); the top's B0 (9.02% of the cells against
+3%); the top's A0 hand-off manifest, which needs the whole run's report;
+the cell count; a release of the mended RTL (`signoff/pending`).
 
 ## Required tools
 
