@@ -162,9 +162,10 @@ delay buffers), 229,117 in the stage.
 
 ``signoff run signoff/salu.toml -j 4 --record`` on the final of run 77
 (files of ``df38087``), beside the B0 ECO, the own checks and the views.
-When this pass ended its DRC check had run for over 100 minutes without
-ending, so the run has no verdict, and ``runs/signoff.csv`` holds no top
-figures of it. Of the checks that had ended (log lines):
+It ended in 2 h 5 min with SIGNOFF FAIL (26 passed; clocks failed, slack
+and electrical open) and wrote its figures to ``runs/signoff.csv``
+(power 297.8 mW). The port-skew row was added to ``signoff/pending`` only
+after the run began, so the run counts it as failed. Outcomes:
 
 =============================  ==============================================
 Check                          Outcome
@@ -189,7 +190,7 @@ coverage, bench, placement,
 macros, parasitics, corners,
 power, lvs, constrained,
 exceptions, sdc, gatesim,
-routing
+routing, drc
 =============================  ==============================================
 
 The port-skew miss is new with this build and was not traced; it is
@@ -212,7 +213,6 @@ handoff-check-A0-salu_row handoff-check-B0-salu_row`` loaded them (11 of
 8 Not done in this pass
 =======================
 
-* The end of the top's whole sign-off run (its DRC check) and its record.
 * A trace or clock ECO of the port-skew miss, and a hold ECO of the one
   scan input path at FF.
 * A B0 build of the top, and with it a release of the mended RTL.

@@ -31,14 +31,14 @@ The top was placed again on the mended RTL with the hash unit's registers
 in order across the middle of the north strip (commit `987d31a`), which
 took the hash cycle from -224.0 ps to off the list of worst paths at
 placement, and built to its final stage (run 77). Its whole sign-off run
-with `--record` (flow of `987d31a`, files of `df38087`) had passed every
-check that had ended when these figures were taken except three: setup at
+with `--record` (flow of `987d31a`, started on the files of `df38087`)
+gives SIGNOFF FAIL: 26 checks pass, DRC among them, and three do not: setup at
 SS (-48.8 ps on requests into `u_row5` and `u_row7`, 102 endpoints) with
 hold at FF (-1.5 ps on one scan input path), and data transition (340
 pins over 100 ps at SS, the pass-through bus's planned repeaters, worst
 237.9 ps), and port skew (`pt_out_valid_reg` clocked 52.9 ps after the
-port registers' mean at SS, against 50 ps, one of 1,815). Its DRC check had not ended, so the run has no verdict and no
-record yet. Setup and transition are the two open items of every earlier top build, with
+port registers' mean at SS, against 50 ps, one of 1,815), which the run fails because it was listed in
+`signoff/pending` only after the run began. Setup and transition are the two open items of every earlier top build, with
 the figures of run 71 on the RTL before the mend (-43.3 ps, 283 pins); what
 limits them is the floorplan's routing: every request net and every
 pass-through segment crosses a slice, about 107 to 115 um where no buffer
@@ -66,7 +66,7 @@ output of `make bumps` on the final floorplan, checked by `make
 power-sources`.
 
 The slice's figures come from its whole sign-off runs of the thirteenth
-pass; the top's from the whole run of run 77 as far as it had gone, and
+pass; the top's from the whole run of run 77 (SIGNOFF FAIL), and
 from the own checks on that final (`runs/fourteenth_pass.rst`).
 
 | Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (run 77, 987d31a)          | State  |
@@ -78,7 +78,7 @@ from the own checks on that final (`runs/fourteenth_pass.rst`).
 | Clock checks (transition, port skew)          | 60 ps, 50 ps     | 26.0 ps, 8.3 ps              | 26.0 ps, 8.5 ps              | port skew 52.9 ps on one register (pt_out_valid_reg) | open (top) |
 | Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.7 ps, 452.8 to 462.4 ps (flat) | met    |
 | Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.24%                    | 0.24%                        | 1.58% (VSS), 1.24% (VDD)           | met    |
-| DRC, LVS                                      | clean            | clean                        | clean                        | DRC not ended; LVS clean           | open (top) |
+| DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
 | B0 change                                     | 3% of the cells  | \-                           | 2.99%                        | 9.02%, not built                   | open (top) |
 | Levels' mean clock arrivals, flat             | 30 ps            | \-                           | \-                           | 12.7 ps SS, 21.7 ps FF             | met    |
 | Slice utilization                             | 54%              | 54.6%                        | \-                           | \-                                 | met    |
@@ -101,8 +101,7 @@ simulation, four-state gate runs and layout targets on that final; CI.
 
 Open: the top's A0 sign-off on setup (-48.8 ps at SS), hold (-1.5 ps at
 FF on one endpoint), data transition (340 pins over 100 ps) and port skew
-(52.9 ps on `pt_out_valid_reg`), and its
-whole run's DRC check and verdict, which had not ended; flat timing on
+(52.9 ps on `pt_out_valid_reg`); flat timing on
 that final (setup -44.3 ps and the loop -35.9 ps at SS, hold -5.1 ps at
 FF from the top into the slices); the top's B0 (9.02% of the cells against
 3%); the top's A0 hand-off manifest, which needs the whole run's report;
