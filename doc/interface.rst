@@ -458,11 +458,10 @@ S+7 or later                             Made         Returned
 =======================================  ===========  ============
 
 With R the first edge with ``rst_n`` low, the value driven after edge R still
-carries the result of the request sampled at edge R-7. ``out_valid`` and
-``pt_out_valid`` are low in every value driven after edge R+1 and later, up to
-the first result of a request, or the first beat, sampled after the reset.
-``out_thread`` can change once with ``out_valid`` low, in the value driven after
-edge R+1. Every maintenance operation issued before the reset has written its
+carries the result of the request sampled at edge R-7 and the pass-through beat
+sampled at edge R-1. ``out_valid`` and ``pt_out_valid`` are low in every value
+driven after edge R+1 and later, up to the first result of a request, or the
+first beat, sampled after the reset. Every maintenance operation issued before the reset has written its
 bank, or has been cleared, before any request sampled after the reset reads a
 bank. A request sampled at the first edge with ``rst_n`` high is accepted
 whatever its thread and completes normally.
@@ -472,7 +471,9 @@ whatever its thread and completes normally.
 
 ``ring_rst_n`` low at an edge resets the ring stop. It clears the ring registers
 and the access in progress, and the core then drops that access if it has not
-completed it. While the ring stop is in reset ``ring_out_valid`` is low.
+completed it. With K the first edge with ``ring_rst_n`` low, ``ring_out_valid``
+is low in every value driven after edge K+1 and later while ``ring_rst_n`` stays
+low; the value driven after edge K still carries the beat received at edge K-1.
 
 7.3 One domain alone
 --------------------
