@@ -33,7 +33,7 @@ SDC_VARS := SALU_SCAN_FREE=$(SALU_SCAN_FREE) SALU_REVISION=$(SALU_REVISION)
 .PHONY: FORCE salu_row-synth salu_row-floorplan salu_row-global salu_row-place salu_row-stitch \
         salu_row-cts salu_row-grt salu_row-route salu_row-eco salu_row-final \
         salu-synth salu-floorplan salu-global salu-place salu-stitch \
-        salu-cts salu-grt salu-route salu-eco salu-final \
+        salu-cts salu-grt salu-route salu-eco salu-close salu-final \
         views ci-place bumps clean-salu_row clean-salu
 
 # ---------------------------------------------------------------------------
@@ -67,6 +67,8 @@ salu_GRT_REPAIR      := spef
 # for the change from the global route to the extracted wires, which has
 # not been measured on this level yet.
 salu_GRT_HOLD_MARGIN := 10
+# Threads of the top's opt-in repair stage after its ECO (flow/salu/close.tcl)
+salu_CLOSE_THREADS   ?= 8
 
 salu_row_SDC ?= $(SDC_DIR)/salu_row.func.sdc
 salu_SDC     ?= $(SDC_DIR)/salu.func.sdc
@@ -219,6 +221,15 @@ endef
 # The top reads the finished slice by its abstract and timing views.
 $(eval $(call level_rules,salu_row,))
 $(eval $(call level_rules,salu,$(VIEW_FILES)))
+
+# The top's last repairs on its ECO, an opt-in stage that the final does
+# not read (its first run did not route clean)
+$(BUILD)/salu/sig/close.sig: $(BUILD)/salu/5_3_eco.odb FORCE
+	$(call signature,$(BUILD)/salu/5_3_eco.odb $(salu_SDC) $(SDC_SOURCES) $(VIEW_FILES) $(LIB_SCRIPTS) \
+	    flow/salu/setup.tcl flow/salu/close.tcl,salu $(salu_CLOSE_THREADS) $(CORNERS) $(SDC_VARS))
+$(BUILD)/salu/5_4_close.odb: $(BUILD)/salu/sig/close.sig
+	$(call openroad_stage,salu,../salu/close.tcl,5_4_close,$(CORNERS),$(salu_CLOSE_THREADS))
+salu-close: $(BUILD)/salu/5_4_close.odb
 
 # ---------------------------------------------------------------------------
 # Views of the finished slice
