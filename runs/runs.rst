@@ -93,6 +93,8 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 76  e495db5   salu        grt       -209.0      -22450.4    +10.1   3717      \-    7144.2      ``thirteenth_pass.rst``
 77  987d31a   salu        final     -48.8       -1283.0     +3.0    2321      0     6432.4      ``fourteenth_pass.rst``
 78  987d31a   salu        b0        \-          \-          \-      \-        \-    \-          ``fourteenth_pass.rst``
+79  f2920cc   salu        close     \-          \-          \-      570       971   \-          ``fifteenth_pass.rst``
+80  f2920cc   salu        close     \-          \-          \-      0         \-    \-          ``fifteenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -243,3 +245,11 @@ order and built to its final stage, with the figures of that stage's
 report (hold at FF); its placement was run in a scratch folder and taken
 into the build. Run 78 is the top's B0 ECO on that final, stopped by its
 bound (9.02% of the cells) before its route.
+
+Runs 79 and 80 are the fifteenth pass (``fifteenth_pass.rst``): the
+opt-in repair stage on the routed ECO of run 77. Run 79 made every repair
+(1.51% of the cells); its overflow is that of the global route of the
+1,469 nets that it touched, and its detailed route stayed at 971
+violations. Run 80 made the clock and hold repairs alone (0.01%); its
+global route of 8 nets had no overflow, and its detailed route was in its
+second iteration (25 violations after the first) when the pass ended.

@@ -5,9 +5,8 @@
 # final does not read it. Unlike the ECO, which routes every signal net
 # from a new global route, it gives a new global route only to the nets
 # whose pins its changes touch (a plain global route of the nets without
-# wires); every other net keeps the ECO's global route, from which the
-# detailed router routes it again (the detailed router reads every guide
-# and routes every net).
+# wires); every other net keeps its wires and the ECO's guides, and the
+# detailed router routes the nets without wires among them.
 #
 # On the ECO's extraction it runs the repairs named in close_repairs
 # (CLOSE_REPAIRS, all four by default):
@@ -28,11 +27,13 @@
 # routes and reports every corner on a new extraction.
 #
 # Its first run, with all four repairs on the ECO of run 77 (1.51% of the
-# cells changed, 1,469 nets given new global routes), did not route clean:
-# the detailed route stayed at 971 violations from its seventh iteration
-# to its 64th, shorts and end-of-line spacing on M2 to M4 in and beside
-# the row channel, where the ECO's global route had its overflow
-# (fifteenth pass).
+# cells changed, 1,469 nets given new global routes with an overflow of
+# 570), did not route clean: the detailed route stayed at 971 violations
+# from its seventh iteration to its 64th, shorts and end-of-line spacing
+# on M2 to M4 in and beside the row channel, where the ECO's global route
+# had its overflow. With the clock and hold repairs alone (0.01% of the
+# cells, 8 nets), the first iteration of the detailed route ended at 25
+# violations (fifteenth pass).
 
 source flow/lib/setup.tcl
 source flow/lib/fp_util.tcl

@@ -46,6 +46,19 @@ can stand, on minimum-width M6 and M7. The top's B0 ECO on this final
 needed 9.02% of the cells against the 3% that B0 allows (fifth attempt,
 best 5.70%), so the top has no B0 build.
 
+A repair stage on the top's routed ECO that gives new routes only to the
+nets that it touches (`make salu-close`, `flow/salu/close.tcl`, commit
+`f2920cc`) was tried on run 77 and is not in the build chain: with every
+repair (1.51% of the cells, 1,469 nets) its detailed route stayed at 971
+violations in and beside the row channel (run 79), and with the clock and
+hold repairs alone (0.01%) its route had not finished when the pass ended
+(run 80). The transition misses are detours onto M2 to M5 (the nets over
+the limit run 1.4 times their pins' box), and 79% of the global route's
+overflow lies in the row channel and the M6 tracks beside it
+(`runs/fifteenth_pass.rst`). The top's A0 hand-off views of run 77 now
+have their manifest, which names that run's verdict (FAIL), and load back
+(`make handoff-check-A0-salu`, 11 of 11).
+
 Release 1.0 (tag `v1.0`, *Stateful ALU Stage: Release 1.0* in `doc/`)
 hands off the slice in both revisions and the top in A0, all built from
 the RTL before the mend; its note lists the faults that the later commits
@@ -67,7 +80,10 @@ power-sources`.
 
 The slice's figures come from its whole sign-off runs of the thirteenth
 pass; the top's from the whole run of run 77 (SIGNOFF FAIL), and
-from the own checks on that final (`runs/fourteenth_pass.rst`).
+from the own checks on that final (`runs/fourteenth_pass.rst`). The build
+of run 77 is unchanged since; the repository is at commit `f2920cc` or
+later, whose changes since `987d31a` add only the opt-in stage above and
+documents.
 
 | Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (run 77, 987d31a)          | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
@@ -97,15 +113,15 @@ floorplan, with its check; the slice on the mended RTL in A0 and B0
 hash cycle at placement; the top of the mended RTL built to its final
 stage, with IR drop (1.58%), LVS, equivalence, gate-level runs,
 coverage, mutants, routing and grid passing in its whole run; scan shift
-simulation, four-state gate runs and layout targets on that final; CI.
+simulation, four-state gate runs and layout targets on that final; the
+top's A0 hand-off manifest and the load of its views; CI.
 
 Open: the top's A0 sign-off on setup (-48.8 ps at SS), hold (-1.5 ps at
 FF on one endpoint), data transition (340 pins over 100 ps) and port skew
 (52.9 ps on `pt_out_valid_reg`); flat timing on
 that final (setup -44.3 ps and the loop -35.9 ps at SS, hold -5.1 ps at
 FF from the top into the slices); the top's B0 (9.02% of the cells against
-3%); the top's A0 hand-off manifest, which needs the whole run's report;
-the cell count; a release of the mended RTL (`signoff/pending`).
+3%); the cell count; a release of the mended RTL (`signoff/pending`).
 
 ## Required tools
 
@@ -142,6 +158,7 @@ inputs changes.
 | `make views`          | Slice abstract LEF, and Liberty at SS, TT and FF from the routed slice, one corner a session |
 | `make salu-final`     | Top against the slice's views, to GDS                            |
 | `make LEVEL-eco`      | Transition, setup and hold repair on the routed database, then its route: the touched nets alone in the slice, every signal net from one new global route in the top (in the chain before the final stage) |
+| `make salu-close`     | Opt-in repairs on the top's routed ECO with new routes for the touched nets alone (`CLOSE_REPAIRS`); the final does not read it, and its first run did not route clean |
 | `make b0`             | Revision B0 of both levels as an ECO on the A0 final databases, into `build/b0`; `make b0-salu_row` for the slice and its B0 views alone |
 | `make eco-limits`     | The B0 change limits of each level: frozen registers and SRAMs, cells changed against 3%, setup at every corner |
 | `make handoff`        | GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and SDC of both revisions and levels, with a manifest; `make handoff-check` loads them back |
