@@ -96,18 +96,53 @@ Run 80 (a scratch folder, the script of ``f2920cc`` with
 and repaired hold alone: 3 hold buffers (3 endpoints under the margin of
 5 ps on the stage's reading with every corner loaded, the worst
 ``u_ingress.sample_operand[46]_reg/D`` at +3.0 ps) and the 4 delay buffers
-taken out, 0.01% of the cells. Which endpoints the 3 buffers serve was not
-read, so whether the sign-off miss on ``scan_in[9]`` is among them is not
-known. Its global route gave 8 nets new routes
-without overflow, and the first iteration of its detailed route ended at
-25 violations after 22 minutes. Its second iteration was running when the
-pass ended, so the run has no routed database, extraction or timing, and
-no sign-off reading of its port skew or hold.
+taken out, 0.01% of the cells. Its global route gave 8 nets new routes
+without overflow; the first iteration of its detailed route ended at 25
+violations after 23 minutes and the second at none (43 minutes in all).
+On its own extraction, every corner loaded:
+
+======  ==========================  ==============  ==============
+Corner  Figure                      ECO of run 77   Run 80
+======  ==========================  ==============  ==============
+SS      setup WNS, TNS (ps)         -48.8, -1283.0  -48.8, -1282.6
+SS      hold WNS (ps)               +4.4            +7.8
+TT      hold WNS (ps)               +4.2            +9.4
+FF      hold WNS (ps)               +3.0            +5.3
+SS      pins over 100 ps            340             340
+======  ==========================  ==============  ==============
+
+Its database was taken through the final stage in the same scratch
+folder (``flow/lib/finish.tcl``, the ECO's name linked to it), and read by
+``signoff run`` with ``--only slack,clocks,electrical`` on a copy of the
+top's configuration that names those files (a partial run, no sign-off;
+the copy's name has no pending rows, so open items read as failures):
+
+=============  ==========================================================
+Check          Outcome on the final of run 80
+=============  ==========================================================
+clocks         PASS (16 of 16): worst port skew at SS 28.4 ps
+               (``sample_thread_reg``), against 52.9 ps on
+               ``pt_out_valid_reg`` in run 77; 0 of 1,815 port registers
+               over 50 ps at any corner
+slack          setup -48.8 ps at SS (102 endpoints, 1.273 ns), as in run
+               77; hold -1.5 ps at FF in both modes on ``scan_in[9]`` to
+               ``u_ring_stop.beat_index[2]_reg/SI``, as in run 77
+electrical     340 pins over 100 ps at SS (127 at TT, 92 at FF), as in
+               run 77
+=============  ==========================================================
+
+The clock change closes the port-skew miss. The hold miss stays: the
+stage's hold repair, timed with every corner loaded, read that endpoint
+above its margin of 5 ps and left it, while sign-off, one corner at a
+time, reads -1.5 ps; a repair of that endpoint needs a reading in a
+session with the FF corner alone.
 
 The two runs show that the top's routed ECO takes a handful of new nets,
 but not the 1,469 of a transition, setup and hold repair of the size that
 its misses need: those need room in the row channel's band, which the
-ECO's global route had already overflowed.
+ECO's global route had already overflowed. Run 80 is not the top's build:
+it was made in a scratch folder on twelve threads, the build chain does
+not use the stage, and no whole sign-off run was made on it.
 
 4 Top A0 hand-off
 =================

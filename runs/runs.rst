@@ -94,7 +94,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 77  987d31a   salu        final     -48.8       -1283.0     +3.0    2321      0     6432.4      ``fourteenth_pass.rst``
 78  987d31a   salu        b0        \-          \-          \-      \-        \-    \-          ``fourteenth_pass.rst``
 79  f2920cc   salu        close     \-          \-          \-      570       971   \-          ``fifteenth_pass.rst``
-80  f2920cc   salu        close     \-          \-          \-      0         \-    \-          ``fifteenth_pass.rst``
+80  f2920cc   salu        close     -48.8       -1282.6     +5.3    0         0     \-          ``fifteenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -250,6 +250,7 @@ Runs 79 and 80 are the fifteenth pass (``fifteenth_pass.rst``): the
 opt-in repair stage on the routed ECO of run 77. Run 79 made every repair
 (1.51% of the cells); its overflow is that of the global route of the
 1,469 nets that it touched, and its detailed route stayed at 971
-violations. Run 80 made the clock and hold repairs alone (0.01%); its
-global route of 8 nets had no overflow, and its detailed route was in its
-second iteration (25 violations after the first) when the pass ended.
+violations. Run 80 made the clock and hold repairs alone (0.01%), in a
+scratch folder on twelve threads; its global route of 8 nets had no
+overflow, its detailed route was clean after its second iteration, and
+its figures are those of the stage's report (hold at FF).

@@ -32,8 +32,10 @@
 # from its seventh iteration to its 64th, shorts and end-of-line spacing
 # on M2 to M4 in and beside the row channel, where the ECO's global route
 # had its overflow. With the clock and hold repairs alone (0.01% of the
-# cells, 8 nets), the first iteration of the detailed route ended at 25
-# violations (fifteenth pass).
+# cells, 8 nets; a scratch run on twelve threads) it routed clean after
+# two iterations, and sign-off's clocks check passed on its final; the
+# hold endpoint that sign-off reads at -1.5 ps at FF was read above the
+# margin here, with every corner loaded, and left (fifteenth pass).
 
 source flow/lib/setup.tcl
 source flow/lib/fp_util.tcl

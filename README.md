@@ -51,8 +51,11 @@ nets that it touches (`make salu-close`, `flow/salu/close.tcl`, commit
 `f2920cc`) was tried on run 77 and is not in the build chain: with every
 repair (1.51% of the cells, 1,469 nets) its detailed route stayed at 971
 violations in and beside the row channel (run 79), and with the clock and
-hold repairs alone (0.01%) its route had not finished when the pass ended
-(run 80). The transition misses are detours onto M2 to M5 (the nets over
+hold repairs alone (0.01%, run 80, a scratch build on twelve threads) it
+routed clean, and a partial sign-off run on that scratch final (`--only
+slack,clocks,electrical`) passed the clocks check (port skew 28.4 ps at
+most) while setup, the one hold endpoint and transition read as in run 77.
+Run 80 is not the build: no whole sign-off run was made on it. The transition misses are detours onto M2 to M5 (the nets over
 the limit run 1.4 times their pins' box), and 79% of the global route's
 overflow lies in the row channel and the M6 tracks beside it
 (`runs/fifteenth_pass.rst`). The top's A0 hand-off views of run 77 now
