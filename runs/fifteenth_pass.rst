@@ -152,6 +152,10 @@ top's A0 views of run 77, which names the whole sign-off run of run 77
 (verdict FAIL) on the same GDS and database, at commit ``f2920cc`` with no
 file modified, and loaded every view back (11 of 11 passed).
 
+No layout picture is committed for these runs: run 79 wrote no routed
+database, and run 80 differs from run 77 (``salu_routed.png``) by 3 added
+and 4 removed cells.
+
 5 Not done in this pass
 =======================
 
