@@ -67,8 +67,13 @@ salu_GRT_REPAIR      := spef
 # for the change from the global route to the extracted wires, which has
 # not been measured on this level yet.
 salu_GRT_HOLD_MARGIN := 10
-# Threads of the top's opt-in repair stage after its ECO (flow/salu/close.tcl)
-salu_CLOSE_THREADS   ?= 8
+# Threads of the top's repair stage after its ECO (flow/salu/close.tcl):
+# twelve, the count of run 80, whose route came out clean
+salu_CLOSE_THREADS   ?= 12
+# The stage that each level's final reads: the slice's ECO, and the top's
+# repair stage after its ECO
+salu_row_FINAL_SOURCE := 5_3_eco
+salu_FINAL_SOURCE     := 5_4_close
 
 salu_row_SDC ?= $(SDC_DIR)/salu_row.func.sdc
 salu_SDC     ?= $(SDC_DIR)/salu.func.sdc
@@ -189,11 +194,12 @@ $(BUILD)/$(1)/sig/eco.sig: $(BUILD)/$(1)/5_2_route.odb FORCE
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/sig/eco.sig
 	$$(call openroad_stage,$(1),eco.tcl,5_3_eco,$(CORNERS),$($(1)_ROUTE_THREADS))
 
-$(BUILD)/$(1)/sig/final.sig: $(BUILD)/$(1)/5_3_eco.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/5_3_eco.odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
-	    flow/lib/finish.tcl flow/$(1)/setup.tcl,$(1) $(CORNERS) $(SDC_VARS))
+$(BUILD)/$(1)/sig/final.sig: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb FORCE
+	$$(call signature,$(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb $$($(1)_SDC) $(SDC_SOURCES) $(2) $(LIB_SCRIPTS) \
+	    flow/lib/finish.tcl flow/$(1)/setup.tcl,$(1) $(CORNERS) $(SDC_VARS) $($(1)_FINAL_SOURCE))
 
 # The database, netlist, DEF and GDS come from one session.
+$(BUILD)/$(1)/6_final.odb: export FINAL_SOURCE = $($(1)_FINAL_SOURCE)
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/sig/final.sig
 	$$(call openroad_stage,$(1),finish.tcl,6_final,$(CORNERS))
 
@@ -222,8 +228,7 @@ endef
 $(eval $(call level_rules,salu_row,))
 $(eval $(call level_rules,salu,$(VIEW_FILES)))
 
-# The top's last repairs on its ECO, an opt-in stage that the final does
-# not read (its first run did not route clean)
+# The top's last repairs on its routed ECO, which its final reads
 $(BUILD)/salu/sig/close.sig: $(BUILD)/salu/5_3_eco.odb FORCE
 	$(call signature,$(BUILD)/salu/5_3_eco.odb $(salu_SDC) $(SDC_SOURCES) $(VIEW_FILES) $(LIB_SCRIPTS) \
 	    flow/salu/setup.tcl flow/salu/close.tcl,salu $(salu_CLOSE_THREADS) $(CORNERS) $(SDC_VARS))

@@ -6,7 +6,11 @@ source flow/lib/setup.tcl
 source flow/lib/fp_util.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
-load_design $build/5_3_eco.odb
+# The stage that the final reads: the ECO (5_3_eco), or another routed
+# stage that the level's make rules name in FINAL_SOURCE.
+set final_source [expr {[info exists env(FINAL_SOURCE)] && $env(FINAL_SOURCE) ne ""
+    ? $env(FINAL_SOURCE) : "5_3_eco"}]
+load_design $build/$final_source.odb
 
 # ---------------------------------------------------------------------------
 # Fill

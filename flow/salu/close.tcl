@@ -1,41 +1,29 @@
 # ===========================================================================
 # close.tcl : last repairs on the routed top, before its final stage
 # ===========================================================================
-# An opt-in stage (make salu-close) on the top's ECO (5_3_eco.odb); the
-# final does not read it. Unlike the ECO, which routes every signal net
-# from a new global route, it gives a new global route only to the nets
-# whose pins its changes touch (a plain global route of the nets without
-# wires); every other net keeps its wires and the ECO's guides, and the
-# detailed router routes the nets without wires among them.
+# The stage after the top's ECO (5_3_eco.odb), which the top's final reads.
+# Unlike the ECO, which routes every signal net from a new global route, it
+# gives a new global route only to the nets whose pins its changes touch (a
+# plain global route of the nets without wires); every other net keeps its
+# wires and the ECO's guides, and the detailed router routes the nets
+# without wires among them.
 #
 # On the ECO's extraction it runs the repairs named in close_repairs
-# (CLOSE_REPAIRS, all four by default):
+# (CLOSE_REPAIRS; by default clock and hold, the two whose routes came out
+# clean on the top):
 #   clock       takes delay buffers out of the dedicated clock branch of any
 #               port register whose clock arrives more than close_skew_limit
 #               after the port registers' mean at SS (sign-off's port-skew
-#               check allows 50 ps; on the final of run 77 pt_out_valid_reg
-#               read 52.9 ps, alone on a branch of nine delay buffers and
-#               five feed buffers);
+#               check allows 50 ps);
 #   transition  repairs transition at SS (repair_design), and gives each
 #               buffer that still drives a pin over the limit on a net of
 #               close_long_net um or more close_long_drive;
 #   setup       repairs setup on the extracted wires;
-#   hold        repairs hold with the stages' margin (hold_margin), the one
-#               hold miss of run 77 being 1.5 ps at FF on a scan input
-#               (scan_in[9] to u_ring_stop.beat_index[2]_reg/SI);
+#   hold        repairs hold with the stages' margin (hold_margin), with the
+#               port budgets counted as sign-off counts them at each corner
+#               alone (see section 4);
 # and then legalizes the new and resized cells with the others locked,
 # routes and reports every corner on a new extraction.
-#
-# Its first run, with all four repairs on the ECO of run 77 (1.51% of the
-# cells changed, 1,469 nets given new global routes with an overflow of
-# 570), did not route clean: the detailed route stayed at 971 violations
-# from its seventh iteration to its 64th, shorts and end-of-line spacing
-# on M2 to M4 in and beside the row channel, where the ECO's global route
-# had its overflow. With the clock and hold repairs alone (0.01% of the
-# cells, 8 nets; a scratch run on twelve threads) it routed clean after
-# two iterations, and sign-off's clocks check passed on its final; the
-# hold endpoint that sign-off reads at -1.5 ps at FF was read above the
-# margin here, with every corner loaded, and left (fifteenth pass).
 
 source flow/lib/setup.tcl
 source flow/lib/fp_util.tcl
@@ -50,7 +38,7 @@ set close_slew_margin 10
 set close_setup_margin 5
 set close_change_limit 5.0
 set close_repairs [expr {[info exists env(CLOSE_REPAIRS)] ? $env(CLOSE_REPAIRS)
-    : "clock transition setup hold"}]
+    : "clock hold"}]
 
 set source [expr {[info exists env(CLOSE_SOURCE)] ? $env(CLOSE_SOURCE) : "$build/5_3_eco.odb"}]
 load_design $source
@@ -374,7 +362,87 @@ if {"setup" in $close_repairs} {
 }
 set designed [cell_states]
 
+# Sign-off times one corner a session, and its port budgets count from the
+# register nearest the clock's mean arrival at that corner alone
+# (at_mean_arrival); with every corner loaded, the SDC's reference is the
+# register nearest the mean at all of them at once. Where that reference's
+# clock arrives later than the one-corner reference, the flow reads the
+# input ports' hold paths better than sign-off does (on the top of run 77,
+# ring_hold_write_reg against u_ring_stop.beat_data[9]_reg at FF: 14.7 ps,
+# and scan_in[9] to u_ring_stop.beat_index[2]_reg read +11.5 ps here and
+# -1.5 ps in sign-off). The difference, the largest over the corners, is
+# added to the hold uncertainty of the registers that the clock's input
+# ports reach, before the hold repair.
+proc one_corner_reference_offsets {} {
+    set offsets [dict create]
+    foreach key [array names ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        set reference $::clock_arrival::chosen($key)
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict exists $pins $reference]} {
+            utl::error FLW 277 "$clock: the SDC's reference register [sta::get_full_name $reference] has no clock arrival"
+        }
+        set worst 0.0
+        dict for {corner mean} $means {
+            set nearest ""
+            set distance 1.0
+            dict for {pin arrivals} $pins {
+                set off [expr {abs([dict get $arrivals $corner] - $mean)}]
+                if {$off < $distance} {
+                    set distance $off
+                    set nearest $pin
+                }
+            }
+            set offset [expr {1e12 * ([dict get $pins $reference $corner] - [dict get $pins $nearest $corner])}]
+            utl::info FLW 278 [format "%s at %s: SDC reference %s, one-corner reference %s, %+.1f ps" \
+                $clock $corner [sta::get_full_name $reference] [sta::get_full_name $nearest] $offset]
+            set worst [expr {max($worst, $offset)}]
+        }
+        dict set offsets $clock $worst
+    }
+    if {![dict size $offsets]} {
+        utl::error FLW 279 "the SDC named no reference register (at_mean_arrival)"
+    }
+    return $offsets
+}
+proc port_hold_margins {} {
+    # scan_en, free here and held constant in sign-off's modes, reaches
+    # every register and is left out.
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ne "scan_en"} {
+            lappend inputs $port
+        }
+    }
+    set endpoints [get_fanout -from $inputs -endpoints_only -flat -only_cells]
+    dict for {clock offset} [one_corner_reference_offsets] {
+        if {$offset <= 0.0} {
+            continue
+        }
+        set clocked [dict create]
+        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+            dict set clocked [get_full_name $cell] 1
+        }
+        set pins {}
+        foreach cell $endpoints {
+            set name [get_full_name $cell]
+            if {[dict exists $clocked $name]} {
+                set pin [get_pins -quiet $name/CLK]
+                if {$pin ne ""} {
+                    lappend pins $pin
+                }
+            }
+        }
+        utl::info FLW 280 [format "%s: hold uncertainty %+.1f ps on %d registers that its input ports reach" \
+            $clock $offset [llength $pins]]
+        if {[llength $pins]} {
+            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $offset}] $pins
+        }
+    }
+}
+
 if {"hold" in $close_repairs} {
+    port_hold_margins
     if {[info exists hold_delay_cells]} {
         unset_dont_use $hold_delay_cells
     }
