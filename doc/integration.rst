@@ -270,8 +270,8 @@ that of each revision handed off is to be filled from its own sign-off run.
 
 With the feed points of the final floorplan (``signoff/salu.power.toml``,
 the output of ``make bumps``), the top's static drop was 1.58% on VSS and
-1.24% on VDD in the whole sign-off run of the top's final build of run 77
-(*Run record: fourteenth pass*, section 6), with each slice counted at the
+1.24% on VDD in the whole sign-off run of the top's final build of run 81
+(*Run record: sixteenth pass*, section 3), with each slice counted at the
 33.07 mW of its own sign-off run. The 2.48% recorded before had been
 computed on the first floorplan's feed points, whose last columns stand
 50 um short of the east edge.

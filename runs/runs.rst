@@ -95,6 +95,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 78  987d31a   salu        b0        \-          \-          \-      \-        \-    \-          ``fourteenth_pass.rst``
 79  f2920cc   salu        close     \-          \-          \-      570       971   \-          ``fifteenth_pass.rst``
 80  f2920cc   salu        close     -48.8       -1282.6     +5.3    0         0     \-          ``fifteenth_pass.rst``
+81  ee10cbd   salu        close     -48.8       -1282.6     +5.3    0         0     \-          ``sixteenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,
@@ -254,3 +255,11 @@ violations. Run 80 made the clock and hold repairs alone (0.01%), in a
 scratch folder on twelve threads; its global route of 8 nets had no
 overflow, its detailed route was clean after its second iteration, and
 its figures are those of the stage's report (hold at FF).
+
+Run 81 is the sixteenth pass (``sixteenth_pass.rst``): the repair stage
+after the ECO of run 77 in the build chain, with its clock and hold repairs
+(0.02% of the cells, twelve threads) and the port budgets counted as
+sign-off counts them at each corner alone; its global route of 10 nets had
+no overflow, its detailed route was clean after its second iteration, and
+its figures are those of the stage's report (hold at FF). The top's final
+reads it.

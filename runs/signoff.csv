@@ -3,19 +3,19 @@ salu,bench_cycles,6693
 salu,bench_packets_per_kcycle,1000
 salu,bench_window_end_ns,6552.5
 salu,bench_window_start_ns,3542.5
-salu,cell_area_um2,6432.43
+salu,cell_area_um2,6432.55
 salu,core_area_um2,115107
 salu,die_area_um2,115577
 salu,excepted_endpoints,600
 salu,exceptions,22
-salu,hold_slack_ns,-0.001484
+salu,hold_slack_ns,0.005336
 salu,max_delays_ns,16
 salu,period_ns,1
-salu,power_mw,297.807
-salu,setup_slack_ns,-0.048821
+salu,power_mw,297.801
+salu,setup_slack_ns,-0.048827
 salu,synth_cells,25709
 salu,timed_endpoints,18216
-salu,wire_length_um,964353
+salu,wire_length_um,964342
 salu_row,bench_cycles,6693
 salu_row,bench_packets_per_kcycle,1000
 salu_row,bench_window_end_ns,6552.5

@@ -14,7 +14,7 @@ once and placed eight times, and the top `salu`.
 
 ![Routed slice of the mended RTL (d2c136a): the four SRAMs in two stacks on the west and east edges, the logic column between them](runs/salu_row_routed.png)
 
-![Routed top of the mended RTL: the final build of run 77 (flow of commit 987d31a, RTL of e495db5) on the 435 x 266 um outline](runs/salu_routed.png)
+![Routed top of the mended RTL: the final build of run 81 (flow of commit ee10cbd, RTL of e495db5) on the 435 x 266 um outline](runs/salu_routed.png)
 
 ## Status
 
@@ -30,37 +30,32 @@ and load back (`make handoff-check`, 11 of 11 each).
 The top was placed again on the mended RTL with the hash unit's registers
 in order across the middle of the north strip (commit `987d31a`), which
 took the hash cycle from -224.0 ps to off the list of worst paths at
-placement, and built to its final stage (run 77). Its whole sign-off run
-with `--record` (flow of `987d31a`, started on the files of `df38087`)
-gives SIGNOFF FAIL: 26 checks pass, DRC among them, and three do not: setup at
-SS (-48.8 ps on requests into `u_row5` and `u_row7`, 102 endpoints) with
-hold at FF (-1.5 ps on one scan input path), and data transition (340
-pins over 100 ps at SS, the pass-through bus's planned repeaters, worst
-237.9 ps), and port skew (`pt_out_valid_reg` clocked 52.9 ps after the
-port registers' mean at SS, against 50 ps, one of 1,815), which the run fails because it was listed in
-`signoff/pending` only after the run began. Setup and transition are the two open items of every earlier top build, with
-the figures of run 71 on the RTL before the mend (-43.3 ps, 283 pins); what
-limits them is the floorplan's routing: every request net and every
-pass-through segment crosses a slice, about 107 to 115 um where no buffer
-can stand, on minimum-width M6 and M7. The top's B0 ECO on this final
+placement, and built to its routed ECO (run 77). Its final reads a repair
+stage on that routed ECO (`make salu-close`, `flow/salu/close.tcl`,
+commit `ee10cbd`), which gives new routes to the nets that it touches
+alone: it takes four clock delay buffers off the branches of two late port
+registers and repairs hold with the port budgets that sign-off counts at
+each corner alone (run 81: 0.02% of the cells, routed clean;
+`runs/sixteenth_pass.rst`). The whole sign-off run of that final with
+`--record` (flow of `ee10cbd`, pending rows of `188d225`) gives
+SIGNOFF OPEN: 27 checks pass and two are open, setup at SS (-48.8 ps on requests into
+`u_row5` and `u_row7`, 102 endpoints) and data transition (340 pins over
+100 ps at SS, the pass-through bus's planned repeaters, worst 237.9 ps).
+Port skew (28.4 ps at most, against 52.9 ps in run 77) and hold at every
+corner pass there. Setup and transition are the two open items of every
+earlier top build, with the figures of run 71 on the RTL before the mend
+(-43.3 ps, 283 pins); what limits them is the floorplan's routing: every
+request net and every pass-through segment crosses a slice, about 107 to
+115 um where no buffer can stand, on minimum-width M6 and M7. The nets
+over the transition limit are routed 1.4 times their pins' box with
+detours onto M2 to M5, and 79% of the ECO's global-route overflow lies in
+the row channel and the M6 tracks beside it; repairs of the size that
+these misses need (1.51% of the cells, run 79) did not route on the routed
+ECO (`runs/fifteenth_pass.rst`). The top's B0 ECO on the final of run 77
 needed 9.02% of the cells against the 3% that B0 allows (fifth attempt,
-best 5.70%), so the top has no B0 build.
-
-A repair stage on the top's routed ECO that gives new routes only to the
-nets that it touches (`make salu-close`, `flow/salu/close.tcl`, commit
-`f2920cc`) was tried on run 77 and is not in the build chain: with every
-repair (1.51% of the cells, 1,469 nets) its detailed route stayed at 971
-violations in and beside the row channel (run 79), and with the clock and
-hold repairs alone (0.01%, run 80, a scratch build on twelve threads) it
-routed clean, and a partial sign-off run on that scratch final (`--only
-slack,clocks,electrical`) passed the clocks check (port skew 28.4 ps at
-most) while setup, the one hold endpoint and transition read as in run 77.
-Run 80 is not the build: no whole sign-off run was made on it. The transition misses are detours onto M2 to M5 (the nets over
-the limit run 1.4 times their pins' box), and 79% of the global route's
-overflow lies in the row channel and the M6 tracks beside it
-(`runs/fifteenth_pass.rst`). The top's A0 hand-off views of run 77 now
-have their manifest, which names that run's verdict (FAIL), and load back
-(`make handoff-check-A0-salu`, 11 of 11).
+best 5.70%), so the top has no B0 build. The top's A0 hand-off views were
+written again from the final of run 81, with a manifest that names its
+whole run and loads back (`make handoff-check-A0-salu`).
 
 Release 1.0 (tag `v1.0`, *Stateful ALU Stage: Release 1.0* in `doc/`)
 hands off the slice in both revisions and the top in A0, all built from
@@ -82,20 +77,21 @@ output of `make bumps` on the final floorplan, checked by `make
 power-sources`.
 
 The slice's figures come from its whole sign-off runs of the thirteenth
-pass; the top's from the whole run of run 77 (SIGNOFF FAIL), and
-from the own checks on that final (`runs/fourteenth_pass.rst`). The build
-of run 77 is unchanged since; the repository is at commit `f2920cc` or
-later, whose changes since `987d31a` add only the opt-in stage above and
-documents.
+pass; its A0 layout was judged again by a whole run with `--record` in the
+sixteenth pass (SIGNOFF PASS, the same database, its GDS written again by
+the final stage with new timestamps). The top's come from the whole run of
+run 81 and from the own checks on that final (`runs/sixteenth_pass.rst`).
+The repository is at commit `ee10cbd` or later, whose changes since add
+only documents and open-item rows.
 
-| Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (run 77, 987d31a)          | State  |
+| Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (run 81, ee10cbd)          | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
 | Die area                                      | 11,000 / 120,000 um2 | 10,565 um2               | 10,565 um2                   | 115,577 um2 (1.64 to 1)            | met    |
 | Setup at SS, 1.0 GHz, extracted               | WNS >= 0         | +9.2 ps                      | +9.4 ps                      | -48.8 ps (102 endpoints)           | open (top) |
-| Hold at SS, TT, FF                            | WNS >= 0         | +21.4, +10.9, +4.1 ps        | +21.7, +6.8, +0.2 ps (10 ps uncertainty) | -1.5 ps at FF on one endpoint | open (top) |
+| Hold at SS, TT, FF                            | WNS >= 0         | +21.4, +10.9, +4.1 ps        | +21.7, +6.8, +0.2 ps (10 ps uncertainty) | +16.5, +14.8, +5.3 ps        | met    |
 | Data transition (A0 100 ps, B0 75 ps)         | 100 / 75 ps      | 88.9 ps, no pin over         | 71.2 ps, no pin over         | 340 pins over at SS, 237.9 ps      | open (top) |
-| Clock checks (transition, port skew)          | 60 ps, 50 ps     | 26.0 ps, 8.3 ps              | 26.0 ps, 8.5 ps              | port skew 52.9 ps on one register (pt_out_valid_reg) | open (top) |
-| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.7 ps, 452.8 to 462.4 ps (flat) | met    |
+| Clock checks (transition, port skew)          | 60 ps, 50 ps     | 26.0 ps, 8.3 ps              | 26.0 ps, 8.5 ps              | 35.0 ps at TT, 28.4 ps at SS (33.8 ps at FF) | met |
+| Clock insertion at SS (top registers, slices) | about 450 ps     | \-                           | \-                           | 449.6 ps, 452.8 to 462.4 ps (flat) | met    |
 | Static IR drop, own share                     | 0.5% slice, 2.5% top | 0.24%                    | 0.24%                        | 1.58% (VSS), 1.24% (VDD)           | met    |
 | DRC, LVS                                      | clean            | clean                        | clean                        | clean, clean                       | met    |
 | B0 change                                     | 3% of the cells  | \-                           | 2.99%                        | 9.02%, not built                   | open (top) |
@@ -103,7 +99,7 @@ documents.
 | Slice utilization                             | 54%              | 54.6%                        | \-                           | \-                                 | met    |
 | Channels between slices                       | 12 um at most    | \-                           | \-                           | 10.8 to 11.7 um                    | met    |
 | SLVT share                                    | 28% of cells     | 0.7%                         | \-                           | 9.6%                               | met    |
-| Hold buffers                                  | 8% of cell area  | 3.48%                        | \-                           | 4.48% (2,891 buffers)              | met    |
+| Hold buffers                                  | 8% of cell area  | 3.48%                        | \-                           | 4.48% (2,895 buffers)              | met    |
 | Coverage, lines and branches                  | 90%              | 100%, 100%                   | 100%, 100%                   | pass (coverage check)              | met    |
 | Mutants caught                                | 85%, 70% control | 90%, 100%                    | 90%, 100%                    | 100%, 90%                          | met    |
 | Cells placed, without taps and fill           | about 22,000 a slice, 195,000 in all | 22,315 | 22,980               | 50,597 (30,088 buffers and inverters); 229,117 in all | over |
@@ -114,17 +110,17 @@ surviving mutants (`a6c057d`); the top's bump model from the final
 floorplan, with its check; the slice on the mended RTL in A0 and B0
 (SIGNOFF PASS, also with `--release`) and its hand-off views; the top's
 hash cycle at placement; the top of the mended RTL built to its final
-stage, with IR drop (1.58%), LVS, equivalence, gate-level runs,
-coverage, mutants, routing and grid passing in its whole run; scan shift
-simulation, four-state gate runs and layout targets on that final; the
-top's A0 hand-off manifest and the load of its views; CI.
+stage, with hold at every corner, clock checks and port skew, IR drop, DRC,
+LVS, equivalence, gate-level runs, coverage, mutants, routing and grid
+passing in its whole run; layout targets and four-state gate runs on
+that final; the top's A0
+hand-off views of that final and their manifest; CI.
 
-Open: the top's A0 sign-off on setup (-48.8 ps at SS), hold (-1.5 ps at
-FF on one endpoint), data transition (340 pins over 100 ps) and port skew
-(52.9 ps on `pt_out_valid_reg`); flat timing on
-that final (setup -44.3 ps and the loop -35.9 ps at SS, hold -5.1 ps at
-FF from the top into the slices); the top's B0 (9.02% of the cells against
-3%); the cell count; a release of the mended RTL (`signoff/pending`).
+Open: the top's A0 sign-off on setup (-48.8 ps at SS) and data transition
+(340 pins over 100 ps); flat timing on that final (setup -44.4 ps and the
+loop -35.9 ps at SS, hold -3.9 ps at FF from the top into the slices); the
+top's B0 (9.02% of the cells against 3%); the cell count; a release of the
+mended RTL (`signoff/pending`).
 
 ## Required tools
 
@@ -161,7 +157,7 @@ inputs changes.
 | `make views`          | Slice abstract LEF, and Liberty at SS, TT and FF from the routed slice, one corner a session |
 | `make salu-final`     | Top against the slice's views, to GDS                            |
 | `make LEVEL-eco`      | Transition, setup and hold repair on the routed database, then its route: the touched nets alone in the slice, every signal net from one new global route in the top (in the chain before the final stage) |
-| `make salu-close`     | Opt-in repairs on the top's routed ECO with new routes for the touched nets alone (`CLOSE_REPAIRS`); the final does not read it, and its first run did not route clean |
+| `make salu-close`     | The top's last repairs on its routed ECO, with new routes for the touched nets alone: clock delay buffers of late port registers, and hold with the port budgets that sign-off counts at each corner alone (`CLOSE_REPAIRS`, default `clock hold`); the top's final reads it |
 | `make b0`             | Revision B0 of both levels as an ECO on the A0 final databases, into `build/b0`; `make b0-salu_row` for the slice and its B0 views alone |
 | `make eco-limits`     | The B0 change limits of each level: frozen registers and SRAMs, cells changed against 3%, setup at every corner |
 | `make handoff`        | GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and SDC of both revisions and levels, with a manifest; `make handoff-check` loads them back |
