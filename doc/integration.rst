@@ -135,21 +135,23 @@ while the other runs and no ring access is in progress. After ``ring_clk``
 starts, the stop is reset with ``ring_rst_n``.
 
 The mean clock arrival at the registers, measured from the clock pin, is
-given in the following table for the A0 views that are handed off (the
-top's final build of commit ``722f2ed``, not signed off).
+given in the following table for the A0 views that ``make handoff``
+builds: the top's final of run 81 (RTL of commit ``e495db5``, flow of
+commit ``ee10cbd``, not signed off) with the slice's final of run 74.
 
 =========  =======  ================  ================  ====================
 Revision   Corner   ``clk``, top      ``clk``, slices   ``ring_clk``, top
 =========  =======  ================  ================  ====================
-A0         SS       449.9 ps          441.4 to 446.0    366.6 ps
-A0         TT       338.9 ps          \-                282.5 ps
-A0         FF       275.3 ps          282.5 to 286.1    234.3 ps
+A0         SS       448.6 ps          452.8 to 462.4    350.8 ps
+A0         TT       337.0 ps          \-                273.7 ps
+A0         FF       273.3 ps          291.4 to 299.3    228.9 ps
 =========  =======  ================  ================  ====================
 
-The top's figures come from its whole sign-off run and the slices' from
-flat timing on the final netlists (*Run record: twelfth pass*, sections 5
-and 6). The top has no B0 build, so B0 is handed off for the slice alone,
-whose clock tree B0 does not change.
+The top's figures are the means over its port registers (1,815 on ``clk``,
+43 on ``ring_clk``) in its whole sign-off run, and the slices' come from
+flat timing on the final netlists, which runs at SS and FF only (*Run
+record: sixteenth pass*, sections 3 and 4). The top has no B0 build, so B0
+is handed off for the slice alone, whose clock tree B0 does not change.
 
 4 Timing at the ports
 =====================
@@ -272,9 +274,7 @@ With the feed points of the final floorplan (``signoff/salu.power.toml``,
 the output of ``make bumps``), the top's static drop was 1.58% on VSS and
 1.24% on VDD in the whole sign-off run of the top's final build of run 81
 (*Run record: sixteenth pass*, section 3), with each slice counted at the
-33.07 mW of its own sign-off run. The 2.48% recorded before had been
-computed on the first floorplan's feed points, whose last columns stand
-50 um short of the east edge.
+33.07 mW of its own sign-off run.
 
 9 Register ring
 ===============

@@ -30,16 +30,16 @@ east of the CRC and select registers. The stage was run in a scratch
 folder on the floorplan of run 76 (same scripts, eight threads) and its
 databases taken into the build.
 
-=====================  ==================  ==================
-Figure                 Run 76              Run 77
-=====================  ==================  ==================
-Key registers, x       0 to 433 um         138 to 298 um
-Hash gates, x (10-90%) 55 to 394 um        100 to 318 um
-Global placement WNS   -751.4 ps           -119.6 ps
-Placement WNS, TNS     -224.0, -20.030 ns  -34.3, -0.707 ns
-Cells after placement  53,056              45,738
-Clock tree WNS         -100.4 ps           +8.0 ps
-=====================  ==================  ==================
+========================  ==================  ==================
+Figure                    Run 76              Run 77
+========================  ==================  ==================
+Key registers, x          0 to 433 um         138 to 298 um
+Hash gates, x (10-90%)    55 to 394 um        100 to 318 um
+Global placement WNS      -751.4 ps           -119.6 ps
+Placement WNS, TNS        -224.0, -20.030 ns  -34.3, -0.707 ns
+Cells after placement     53,056              45,738
+Clock tree WNS            -100.4 ps           +8.0 ps
+========================  ==================  ==================
 
 No hash path is among the twenty worst after placement in run 77; the
 worst are the requests into ``u_row5`` and ``u_row7`` and the
@@ -184,13 +184,14 @@ clocks                         FAIL: port skew 52.9 ps at SS on
 ir                             PASS: 1.58% on VSS, 1.24% on VDD, at 810
                                and 720 feed points
 mutants                        PASS: survivors 92 and 110
-lock, size, design, structure, PASS
-equiv, crossings, rtl, grid,
-coverage, bench, placement,
-macros, parasitics, corners,
-power, lvs, constrained,
-exceptions, sdc, gatesim,
-routing, drc
+lock, size, design,            PASS
+structure, equiv, crossings,
+rtl, grid, coverage, bench,
+placement, macros,
+parasitics, corners, power,
+lvs,
+constrained, exceptions, sdc,
+gatesim, routing, drc
 =============================  ==============================================
 
 The port-skew miss is new with this build and was not traced; it is

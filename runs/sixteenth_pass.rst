@@ -30,16 +30,16 @@ reference is the register nearest the mean at that corner alone. The same
 session read, for each clock and corner, the difference between the two
 references' clock arrivals:
 
-=========  ======  =========================  ==============================  ===========
-Clock      Corner  Reference, every corner    Reference, the corner alone     Difference
-=========  ======  =========================  ==============================  ===========
-clk        SS      ``req_instr[10]_reg``      ``u_hash.crc_value[33]_reg``    -10.5 ps
-clk        TT      ``req_instr[10]_reg``      ``req_operand[127]_reg``        -9.3 ps
-clk        FF      ``req_instr[10]_reg``      ``core_hold_rdata[33]_reg``     -8.4 ps
+=========  ======  =========================  =================================  ===========
+Clock      Corner  Reference, every corner    Reference, the corner alone        Difference
+=========  ======  =========================  =================================  ===========
+clk        SS      ``req_instr[10]_reg``      ``u_hash.crc_value[33]_reg``       -10.5 ps
+clk        TT      ``req_instr[10]_reg``      ``req_operand[127]_reg``           -9.3 ps
+clk        FF      ``req_instr[10]_reg``      ``core_hold_rdata[33]_reg``        -8.4 ps
 ring_clk   SS      ``ring_hold_write_reg``    ``u_ring_stop.beat_data[14]_reg``  +12.5 ps
 ring_clk   TT      ``ring_hold_write_reg``    ``u_ring_stop.beat_data[9]_reg``   +14.3 ps
 ring_clk   FF      ``ring_hold_write_reg``    ``u_ring_stop.beat_data[9]_reg``   +14.7 ps
-=========  ======  =========================  ==============================  ===========
+=========  ======  =========================  =================================  ===========
 
 sign-off's own path report names ``u_ring_stop.beat_data[9]_reg/CLK`` as the
 reference of ``scan_in[9]`` at FF. For ``ring_clk`` the flow's reference
@@ -140,7 +140,11 @@ electrical     OPEN: 340 pins over 100 ps at SS (127 at TT,
 clocks         PASS (16 of 16): port skew 28.4 ps at SS
                (``sample_thread_reg``), 31.6 ps at TT,
                33.8 ps at FF, 0 of 1,815 port registers
-               over 50 ps; clock transition 35.0 ps at TT
+               over 50 ps; clock transition 35.0 ps at TT;
+               mean arrival at the port registers, SS /
+               TT / FF: ``clk`` 448.6 / 337.0 / 273.3 ps
+               (1,815 registers), ``ring_clk`` 350.8 /
+               273.7 / 228.9 ps (43 registers)
 ir             PASS: 1.58% on VSS, 1.24% on VDD, as in run 77
 power          PASS: 297.8 mW at TT, each slice at the
                33.07 mW of its own run
@@ -173,8 +177,10 @@ Flat timing, func at SS            setup -44.4 ps; loop -35.9 ps
                                    slices)
 Flat timing, func at FF            hold -3.9 ps (``req_instr[30]_reg`` to
                                    ``u_row3/u_request.instr_s2[6]_reg``);
-                                   setup and loop pass; arrivals 21.7 ps
-                                   apart
+                                   setup and loop pass; levels' mean
+                                   arrivals 21.7 ps apart (277.6 ps in
+                                   the top, 291.4 to 299.3 ps in the
+                                   slices)
 Flat timing, shift                 hold -3.3 ps at FF; SS passes
 Layout targets                     pass: channels 10.8 to 11.7 um, SLVT
                                    9.6%, hold buffers 4.48% (2,895)
