@@ -24,7 +24,9 @@ export TMPDIR    ?= /tmp
 export PYTHON_EXE ?= python3
 
 # The flow times scan_en as a free input, so that its net is buffered and
-# shift paths can be repaired; the sign-off modes hold it by case analysis.
+# shift paths can be repaired. Every command that make starts inherits the
+# variable, so the sign-off configurations set SALU_SCAN_FREE=0 in their mode
+# func, which holds scan_en by case analysis (make mode-constants checks it).
 export SALU_SCAN_FREE ?= 1
 export SALU_REVISION  ?= A0
 SDC_VARS := SALU_SCAN_FREE=$(SALU_SCAN_FREE) SALU_REVISION=$(SALU_REVISION)

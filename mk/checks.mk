@@ -28,10 +28,12 @@ TARGETS_FAULT := tests/cases/salu_targets_fault.def
 TARGETS_LEFS  := tests/cases/salu_row_outline.lef
 POWER_SOURCES := signoff/salu.power.toml
 POWER_FAULT   := tests/cases/salu_power_first_floorplan.toml
+MODES_FAULT   := tests/cases/salu_row_modes_free.toml
 
 .PHONY: checks checks-faults flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) \
         xprop-rtl xprop-gates targets-salu_row targets-salu flat-fault xprop-fault targets-fault \
-        power-sources power-sources-fault
+        power-sources power-sources-fault mode-constants mode-constants-fault \
+        $(addprefix mode-constants-,$(MODE_CONFIGS))
 
 # Run a check into its log, show its result lines and keep its status.
 # A time-out ends it with status 124. $(1) log, $(2) command
@@ -54,7 +56,7 @@ define run_bench
 endef
 
 checks: flat-timing xprop-rtl xprop-gates targets-salu_row targets-salu power-sources
-checks-faults: flat-fault xprop-fault targets-fault power-sources-fault
+checks-faults: flat-fault xprop-fault targets-fault power-sources-fault mode-constants-fault
 
 # ---------------------------------------------------------------------------
 # Package model
@@ -75,6 +77,36 @@ power-sources-fault:
 	@grep '^FAIL power_sources VDD: committed 720 points' $(CHECKS_LOGS)/power_sources_fault.out \
 	    || { echo "the check did not find the stale model"; cat $(CHECKS_LOGS)/power_sources_fault.out; exit 1; }
 	@echo "PASS: the first floorplan's model failed the check"
+
+# ---------------------------------------------------------------------------
+# Sign-off modes
+# ---------------------------------------------------------------------------
+# Every sign-off configuration's modes, each read with the variables that make
+# exports and the mode's own on top, as a sign-off run that make starts reads
+# them: scan_en held at 0 in func and at 1 in shift, with no path from it.
+# The synthesized netlists serve: the check reads the port scan_en alone.
+MODE_NETLISTS_salu_row := $(BUILD)/salu_row/1_synth.v
+MODE_NETLISTS_salu     := $(BUILD)/salu_row/1_synth.v $(BUILD)/salu/1_synth.v
+
+MODE_CONFIGS := salu_row salu_row_b0 salu salu_b0
+
+mode-constants: $(addprefix mode-constants-,$(MODE_CONFIGS))
+
+$(addprefix mode-constants-,$(MODE_CONFIGS)): mode-constants-%: $(BUILD)/salu_row/1_synth.v $(BUILD)/salu/1_synth.v
+	$(call run_check,$(CHECKS_LOGS)/modes/$*.log,\
+	    $(PYTHON_EXE) scripts/check_modes.py signoff/$*.toml $(subst _b0,,$*) $(MODE_NETLISTS_$(subst _b0,,$*)))
+
+# Modes with no SALU_SCAN_FREE of their own must fail func under make.
+mode-constants-fault: $(BUILD)/salu_row/1_synth.v
+	@mkdir -p $(CHECKS_LOGS)
+	@if $(PYTHON_EXE) scripts/check_modes.py $(MODES_FAULT) salu_row $< \
+	    > $(CHECKS_LOGS)/modes_fault.out 2>&1; then \
+	    echo "the check passed $(MODES_FAULT)"; exit 1; \
+	fi
+	@grep '^FAIL mode func: scan_en reads X, [1-9][0-9]* timing paths from it (SALU_SCAN_FREE 1)' \
+	    $(CHECKS_LOGS)/modes_fault.out \
+	    || { echo "the check did not find scan_en free in func"; cat $(CHECKS_LOGS)/modes_fault.out; exit 1; }
+	@echo "PASS: modes with scan_en free in func failed the check"
 
 # ---------------------------------------------------------------------------
 # Flat timing

@@ -41,6 +41,7 @@ ci:
 	$(call ci_step,top_synth,$(MAKE) --no-print-directory salu-synth)
 	$(call ci_step,top_early,$(SIGNOFF) run signoff/salu.toml -j $(CI_CORES) \
 	    --early $(BUILD)/salu/1_synth.v --out $(BUILD)/signoff/ci_top_early)
+	$(call ci_step,modes,$(MAKE) --no-print-directory -j 4 mode-constants)
 	$(call ci_step,row_floorplan,$(MAKE) --no-print-directory floorplan-salu_row)
 	$(call ci_step,floorplan_fault,$(MAKE) --no-print-directory floorplan-fault)
 	$(call ci_step,xprop_rtl,$(MAKE) --no-print-directory xprop-rtl)

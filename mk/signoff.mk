@@ -31,6 +31,7 @@ signoff:
 	$(call signoff_step,row_signoff,$(SIGNOFF) run signoff/salu_row.toml -j $(SIGNOFF_JOBS) --record)
 	$(call signoff_step,top_layout,$(MAKE) --no-print-directory salu-final)
 	$(call signoff_step,top_signoff,$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_JOBS) --record)
+	$(call signoff_step,modes,$(MAKE) --no-print-directory -j 4 mode-constants)
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,xprop_rtl,$(MAKE) --no-print-directory xprop-rtl)
 	$(call signoff_step,xprop_gates,$(MAKE) --no-print-directory xprop-gates)

@@ -26,10 +26,13 @@ reason = "B0 is an ECO on the routed A0 top, on the B0 slice's views: clock tree
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
+# The flow exports SALU_SCAN_FREE=1 to every command that make starts, to
+# leave scan_en free in its own sessions; mission mode holds it at 0 by
+# case analysis whatever the caller exports (Specification, section 5.1).
 [[mode]]
 name = "func"
 sdc  = ["constraints/salu.func.sdc"]
-vars = { SALU_REVISION = "$revision" }
+vars = { SALU_REVISION = "$revision", SALU_SCAN_FREE = "0" }
 
 [[mode]]
 name = "shift"
