@@ -2258,6 +2258,35 @@ module salu_tb;
       end
     join
     idle(10);
+    dropped_access();
+  endtask
+
+  // A ring reset while a bank read waits for a slot of its bank drops the access, which the core
+  // does not complete (Interface Description, section 7.2). The core domain goes on unchanged, so
+  // the accesses after it, to a top register and to a row, must be answered (section 7.3).
+  task automatic dropped_access();
+    logic [15:0] address;
+    logic [63:0] value;
+    logic [3:0]  status;
+    make_pinned_keys();
+    address  = row_address(4, ROW_BANK_BASE + {2'b00, 2'b00, 8'd110});
+    pin_stop = 1'b0;
+    fork
+      pinned_flow(0);
+      begin
+        ring_transact(RING_READ, address, 64'h0, status, value);
+        if (!status[STATUS_ACCEPTED])
+          error("READ of a bank-0 word not accepted before the ring reset");
+        set_ring_reset(1'b0);
+        set_ring_reset(1'b1);
+        ring_idle(4);
+        pin_stop = 1'b1;
+      end
+    join
+    idle(40);
+    ring_read(top_address(TOP_INDEX_SEL), value);
+    ring_read(row_address(4, ROW_PROFILE_BASE + 12'd2), value);
+    ring_read(row_address(4, ROW_BANK_BASE + {2'b00, 2'b00, 8'd110}), value);
   endtask
 
   task automatic ring_send_rest(logic [15:0] address, logic [63:0] data);
