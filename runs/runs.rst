@@ -96,6 +96,7 @@ No  Commit    Level       Stage     WNS (ps)    TNS (ps)    Hold    Overflow  DR
 79  f2920cc   salu        close     \-          \-          \-      570       971   \-          ``fifteenth_pass.rst``
 80  f2920cc   salu        close     -48.8       -1282.6     +5.3    0         0     \-          ``fifteenth_pass.rst``
 81  ee10cbd   salu        close     -48.8       -1282.6     +5.3    0         0     \-          ``sixteenth_pass.rst``
+82  be1a0df   salu_row    final     +9.8        0           +5.4    0         0     2870.0      ``seventeenth_pass.rst``
 ==  ========  ==========  ========  ==========  ==========  ======  ========  ====  ==========  ================================
 
 Runs 1 to 3 were made on working trees before the first commit of the flow,

@@ -21,11 +21,21 @@ once and placed eight times, and the top `salu`.
 The design is **not signed off**. The slice is, in both revisions, on the
 mended RTL: its A0 build (RTL of commit `d2c136a`) and its B0 ECO each give
 **SIGNOFF PASS** in whole sign-off runs with `--record`
-(`runs/salu_row_signoff.txt`, `runs/salu_row_b0_signoff.txt`,
-`runs/thirteenth_pass.rst`), and again in `--release` runs on the files of
-commit `a6c057d` (29 and 30 checks passed, `runs/fourteenth_pass.rst`).
-Its hand-off views of both revisions were written again from these builds
-and load back (`make handoff-check`, 11 of 11 each).
+(`runs/salu_row_b0_signoff.txt`, `runs/thirteenth_pass.rst`), and again in
+`--release` runs on the files of commit `a6c057d` (29 and 30 checks passed,
+`runs/fourteenth_pass.rst`). Its hand-off views of both revisions were
+written again from these builds and load back (`make handoff-check`, 11 of
+11 each). A clean checkout of `be1a0df` rebuilt the A0 slice to the same
+final (run 82), and a whole run on it with `--record`, started with the
+variables that make exports, gives SIGNOFF PASS as well
+(`runs/salu_row_signoff.txt`, `runs/seventeenth_pass.rst`).
+
+Sign-off's mode `func` holds `scan_en` at 0 (*Specification*, section 5.1)
+whoever starts the run: the flow exports `SALU_SCAN_FREE=1` so that its own
+sessions time `scan_en` as a free input, and each sign-off configuration
+sets `SALU_SCAN_FREE` to 0 in that mode. `make mode-constants` reads the
+modes of all four configurations in make's environment and checks that
+`scan_en` reads 0 in `func` and 1 in `shift`, with no timing path from it.
 
 The top was placed again on the mended RTL with the hash unit's registers
 in order across the middle of the north strip (commit `987d31a`), which
@@ -71,18 +81,24 @@ realigning request cancel only the maintenance operations whose writes
 would meet its reads. The bench runs `reset_in_flight` and
 `realign_maintenance` fail on the RTL before the mend and pass after it;
 `realign_maintenance` also checks cancelled reads and clears (commit
-`a6c057d`), which the mutation check showed untested before. The top's
+`a6c057d`), which the mutation check showed untested before. The run
+`ring_reset` ends with a bank read that a ring reset drops while it waits
+for its slot, after which the accesses to a top register and to a row must
+be answered (commit `23b0827`). The top's
 IR-drop check reads its feed points from `signoff/salu.power.toml`, the
 output of `make bumps` on the final floorplan, checked by `make
 power-sources`.
 
 The slice's figures come from its whole sign-off runs of the thirteenth
-pass; its A0 layout was judged again by a whole run with `--record` in the
-sixteenth pass (SIGNOFF PASS, the same database, its GDS written again by
-the final stage with new timestamps). The top's come from the whole run of
-run 81 and from the own checks on that final (`runs/sixteenth_pass.rst`).
-The repository is at commit `ee10cbd` or later, whose changes since add
-only documents and open-item rows.
+pass; its A0 layout was judged again by whole runs with `--record` in the
+sixteenth pass and, rebuilt from a clean checkout as run 82, in the
+seventeenth (SIGNOFF PASS each time, with the same figures). The top's come
+from the whole run of run 81 and from the own checks on that final
+(`runs/sixteenth_pass.rst`); the top was not rebuilt in the seventeenth
+pass. The repository is at commit `23b0827` or later; the commits since
+`ee10cbd` change no RTL or flow script: they add documents, open-item rows,
+the mode variable of the sign-off configurations with its check, and the
+bench step of the dropped ring access.
 
 | Target (specification)                        | Limit            | Slice, A0 (d2c136a)          | Slice, B0 (d2c136a)          | Top, A0 (run 81, ee10cbd)          | State  |
 |-----------------------------------------------|------------------|------------------------------|------------------------------|------------------------------------|--------|
@@ -114,7 +130,9 @@ stage, with hold at every corner, clock checks and port skew, IR drop, DRC,
 LVS, equivalence, gate-level runs, coverage, mutants, routing and grid
 passing in its whole run; layout targets and four-state gate runs on
 that final; the top's A0
-hand-off views of that final and their manifest; CI.
+hand-off views of that final and their manifest; sign-off's modes in the
+environment that make exports, with their check; a bench step for an
+access that a ring reset drops; CI.
 
 Open: the top's A0 sign-off on setup (-48.8 ps at SS) and data transition
 (340 pins over 100 ps); flat timing on that final (setup -44.4 ps and the
@@ -138,12 +156,16 @@ mended RTL (`signoff/pending`).
 `.ci/run` installs what is missing and calls it. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice's flow through
 scan stitching with its constraint, macro and supply checks, `signoff run
---early` at both levels, the floorplan check of `scripts/check_floorplan.tcl`
+--early` at both levels, the sign-off modes' `scan_en` in make's environment
+(`make mode-constants`), the floorplan check of `scripts/check_floorplan.tcl`
 on the stitched slice, the four-state simulation of the RTL, and every own
 check on its failing case in `tests/cases/` (turned SRAM, top outline of 1.39
 to 1 with a 16 um channel, slice without cells, ring stop without reset,
-layout over its targets, the first floorplan's bump model), each of which
-must fail there. It ends with a line `N passed, N failed` and takes about 18 minutes on an idle machine (25 beside a detailed route).
+layout over its targets, the first floorplan's bump model, the slice's
+sign-off modes without their own `SALU_SCAN_FREE`), each of which
+must fail there. It ends with a line `N passed, N failed`; on a clean clone
+of commit `23b0827` with six cores it took 14 minutes, partly beside a
+sign-off run (25 beside a detailed route in earlier passes).
 
 ## Building
 
@@ -163,7 +185,8 @@ inputs changes.
 | `make handoff`        | GDS, netlist, abstract, Liberty at SS, TT and FF, SPEF and SDC of both revisions and levels, with a manifest; `make handoff-check` loads them back |
 | `make bumps`          | The top's package model from its floorplan (`build/salu/bumps.toml`), of which `signoff/salu.power.toml` is the committed copy; `make power-sources` compares the two |
 | `make b0-margin`      | Pins between the B0 and A0 transition limits and hold endpoints that B0 would break, by level, mode and corner |
-| `make signoff`        | Both levels to GDS, `signoff run` at each level, then the own checks: flat timing, four-state simulation of RTL and gates, layout targets, floorplan targets, scan shift simulation |
+| `make signoff`        | Both levels to GDS, `signoff run` at each level, then the own checks: sign-off modes, flat timing, four-state simulation of RTL and gates, layout targets, floorplan targets, scan shift simulation |
+| `make mode-constants` | Each sign-off configuration's modes read in make's environment: `scan_en` at 0 in `func` and at 1 in `shift`, with no timing path from it (`scripts/check_modes.py`) |
 | `make checks`         | The own checks alone, on the finished levels                     |
 | `make scan-sim`       | Scan shift simulation through every chain of both levels         |
 | `make ci`             | The CI sequence                                                  |
@@ -193,7 +216,7 @@ reads its script as it goes.
 | `constraints/`       | SDC of each level and mode, revision figures              |
 | `flow/`              | Flow library (`lib/`) and each level's settings, floorplan and clock tree |
 | `signoff/`           | Sign-off configurations, locked limits, open items        |
-| `scripts/`           | Own checks: floorplan, layout targets, flat timing, scan shift |
+| `scripts/`           | Own checks: floorplan, layout targets, flat timing, scan shift, sign-off modes |
 | `tests/cases/`       | Failing inputs of the own checks                          |
 | `mk/`                | Make fragments: CI, own checks, scan simulation, sign-off sequence |
 | `runs/`              | Run table, run records and layout pictures                |
