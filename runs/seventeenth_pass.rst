@@ -20,7 +20,10 @@ twelve for detailed routing and its ECO) took 30.5 minutes to the final
 stage, 13.9 of them in detailed routing and 8.9 in the ECO. Its
 report equals run 74's: setup +9.8 ps at SS on the flow's extraction, hold
 +21.4, +10.9 and +5.4 ps at SS, TT and FF, 22,315 cells, 2,870.0 um2 of
-standard cells, a clean detailed route.
+standard cells, a clean detailed route. The layout picture that the final stage
+writes (``flow/lib/routed_image.py``) is byte for byte the committed
+``runs/salu_row_routed.png`` (same MD5), so that picture is run 82's as
+well.
 
 2 Sign-off under make
 =====================
